@@ -8,7 +8,7 @@ package ashtabula_pkg;
   // Size
   // ------------------------------------------------------------------------
   // NUM_COLUMNS may be 6 to 10. It is set from the synthesized cell count.
-  localparam int NUM_COLUMNS   = 8;
+  localparam int NUM_COLUMNS   = 6;
   localparam int NUM_BINS      = 3 * NUM_COLUMNS;
   localparam int WEST_COLUMNS  = (NUM_COLUMNS + 1) / 2;
   localparam int EAST_COLUMNS  = NUM_COLUMNS - WEST_COLUMNS;

@@ -1,0 +1,249 @@
+// ============================================================================
+// lane_align.sv - release register, lockstep read and slot sequencing
+// ============================================================================
+
+module lane_align
+  import ashtabula_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    frame_pulse,
+  input  logic [NUM_LANES-1:0][FIFO_PTR_W-1:0]    lane_level,
+  input  logic [NUM_LANES-1:0]                    lane_stopped,
+  input  logic [NUM_LANES-1:0]                    lane_in_reset,
+  input  logic [NUM_LANES-1:0][32:0]              lane_word,
+  output logic                                    search,
+  output logic                                    lane_read,
+  output logic                                    release_pulse,
+  output logic                                    aligned,
+  output logic                                    align_error_event,
+  output logic                                    buffer_error_event,
+  output logic                                    smp_valid,
+  output logic [31:0]                             smp_data,
+  output logic                                    smp_ctrl,
+  output logic [BEAM_W-1:0]                       smp_beam,
+  output logic [INDEX_W-1:0]                      smp_index,
+  output logic                                    window_latch,
+  output logic [INDEX_W-1:0]                      window_base
+);
+
+  localparam int SLOT_W  = $clog2(SLOT_CYCLES);
+  localparam int LANE_W  = $clog2(NUM_LANES);
+  localparam int COUNT_W = INDEX_W + LANE_W;
+
+  localparam int ERROR_HOLD = 4;
+
+  typedef enum logic [1:0] {
+    SEARCH  = 2'd0,
+    ARMED   = 2'd1,
+    ALIGNED = 2'd2
+  } align_state_t;
+
+  // ==========================================================================
+  // Lane status
+  // ==========================================================================
+  logic [NUM_LANES-1:0] lane_empty;
+  logic [NUM_LANES-1:0] lane_full;
+  logic                 all_stopped;
+  logic                 any_in_reset;
+  logic                 any_empty;
+  logic                 any_full;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_status
+    assign lane_empty[lane] = (lane_level[lane] == '0);
+    assign lane_full[lane]  = lane_level[lane][FIFO_PTR_W-1];
+  end
+
+  assign all_stopped  = &lane_stopped;
+  assign any_in_reset = |lane_in_reset;
+  assign any_empty    = |lane_empty;
+  assign any_full     = |lane_full;
+
+  // ==========================================================================
+  // Frame pulse and state
+  // ==========================================================================
+  align_state_t state;
+  align_state_t state_next;
+  logic         frame_registered;
+  logic         release_ready;
+  logic         read_due;
+  logic         underflow;
+  logic         align_error_next;
+  logic         buffer_error_next;
+  logic [SLOT_W-1:0] slot_cycle;
+  logic [LANE_W-1:0] slot;
+
+  // The port is registered here first and nowhere else.
+  always_ff @(posedge clk) begin
+    frame_registered <= frame_pulse;
+  end
+
+  assign release_ready = !any_in_reset && !any_empty && !any_full;
+  assign read_due      = (state == ALIGNED) && (slot == LANE_W'(NUM_LANES - 1)) && (slot_cycle == SLOT_W'(SLOT_CYCLES - 1));
+  assign underflow     = lane_read && any_empty;
+
+  always_comb begin
+    state_next        = state;
+    align_error_next  = 1'b0;
+    buffer_error_next = 1'b0;
+    case (state)
+      SEARCH: begin
+        align_error_next = frame_registered;
+        if (all_stopped && !any_in_reset) begin
+          state_next = ARMED;
+        end
+      end
+      ARMED: begin
+        if (frame_registered && release_ready) begin
+          state_next = ALIGNED;
+        end else if (frame_registered || any_in_reset || any_full) begin
+          state_next = SEARCH;
+        end
+        align_error_next  = frame_registered && !release_ready;
+        buffer_error_next = any_full;
+      end
+      ALIGNED: begin
+        if (any_in_reset || any_full || underflow) begin
+          state_next = SEARCH;
+        end
+        buffer_error_next = any_full || underflow;
+      end
+      default: begin
+        state_next = SEARCH;
+      end
+    endcase
+  end
+
+  // Release and lockstep read
+  // The release register fires one cycle after the registered pulse, and its
+  // read is the first of the lockstep reads (word period 0).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state              <= SEARCH;
+      search             <= 1'b1;
+      aligned            <= 1'b0;
+      release_pulse      <= 1'b0;
+      lane_read          <= 1'b0;
+      window_latch       <= 1'b0;
+      align_error_event  <= 1'b0;
+    end else begin
+      state              <= state_next;
+      search             <= (state_next == SEARCH);
+      aligned            <= (state_next == ALIGNED);
+      release_pulse      <= (state == ARMED) && (state_next == ALIGNED);
+      lane_read          <= ((state == ARMED) || read_due) && (state_next == ALIGNED);
+      window_latch       <= frame_registered && (state_next == ALIGNED);
+      align_error_event  <= align_error_next;
+    end
+  end
+
+  // Buffer error report
+  // A lane reset stops the lane's writes up to three core cycles before its
+  // status crosses, so a buffer error is reported ERROR_HOLD cycles late and
+  // dropped when a lane reset shows meanwhile.
+  logic [ERROR_HOLD-1:0] error_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || any_in_reset) begin
+      error_pending      <= '0;
+      buffer_error_event <= 1'b0;
+    end else begin
+      error_pending      <= {error_pending[ERROR_HOLD-2:0], buffer_error_next};
+      buffer_error_event <= error_pending[ERROR_HOLD-1];
+    end
+  end
+
+  // ==========================================================================
+  // Slot sequencing
+  // ==========================================================================
+  // The read cycle has slot 0 and slot_cycle 0. Lane N's word is issued in
+  // the cycle with slot N and slot_cycle 1, every 9 cycles from the load.
+  logic [COUNT_W-1:0] word_count;
+  logic               issue;
+
+  assign issue = (state == ALIGNED) && (state_next == ALIGNED) && (slot_cycle == '0);
+
+  always_ff @(posedge clk) begin
+    if (state_next != ALIGNED || state != ALIGNED) begin
+      slot_cycle <= '0;
+      slot       <= '0;
+    end else if (slot_cycle == SLOT_W'(SLOT_CYCLES - 1)) begin
+      slot_cycle <= '0;
+      slot       <= slot + 1'b1;
+    end else begin
+      slot_cycle <= slot_cycle + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state != ALIGNED) begin
+      word_count <= '0;
+    end else if (lane_read) begin
+      word_count <= word_count + 1'b1;
+    end
+  end
+
+  // Aligned sample register
+  // A control word is issued as a zero sample with smp_ctrl set.
+  logic [NUM_LANES-1:0][31:0] load_data;
+  logic [NUM_LANES-1:0]       load_ctrl;
+  logic [NUM_LANES-1:0][31:0] sample_data;
+  logic [NUM_LANES-1:0]       sample_ctrl;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_load
+    assign load_data[lane] = lane_word[lane][32] ? 32'd0 : lane_word[lane][31:0];
+    assign load_ctrl[lane] = lane_word[lane][32];
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_read) begin
+      sample_data <= load_data;
+      sample_ctrl <= load_ctrl;
+    end else if (issue) begin
+      sample_data <= {sample_data[NUM_LANES-1], sample_data[NUM_LANES-1:1]};
+      sample_ctrl <= {sample_ctrl[NUM_LANES-1], sample_ctrl[NUM_LANES-1:1]};
+    end
+  end
+
+  assign smp_data = sample_data[0];
+  assign smp_ctrl = sample_ctrl[0];
+
+  // Sample strobe, beam and index
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      smp_valid <= 1'b0;
+    end else begin
+      smp_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_read) begin
+      smp_beam  <= {2'b00, word_count[LANE_W-1:0]};
+      smp_index <= word_count[COUNT_W-1:LANE_W];
+    end else if (issue) begin
+      smp_beam[BEAM_W-1:LANE_W] <= smp_beam[BEAM_W-1:LANE_W] + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Window base
+  // ==========================================================================
+  // The base is the sample index of the first read with word_count mod 4 = 0
+  // that comes after the cycle of the registered pulse. A read in that cycle
+  // itself does not count.
+  logic [INDEX_W-1:0] period_index;
+  logic               round_up;
+
+  assign period_index = word_count[COUNT_W-1:LANE_W];
+  assign round_up     = lane_read || (word_count[LANE_W-1:0] != '0);
+
+  always_ff @(posedge clk) begin
+    if (state == ARMED) begin
+      window_base <= '0;
+    end else if (frame_registered) begin
+      window_base <= round_up ? period_index + 1'b1 : period_index;
+    end
+  end
+
+endmodule

@@ -7,21 +7,32 @@ BUILD   ?= build
 SIGNOFF ?= signoff
 CONFIG  := signoff/ashtabula.toml
 THREADS ?= 8
+PLACED  := $(BUILD)/flow/results/asap7/ashtabula/base/3_place.odb
 
-.PHONY: help test ci bench cases model-check signoff early clean
+# Checks of the function that CI runs at every landing
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: help test bench early cases model-check signoff views
 
 help:
-	@echo "make test       checks that CI runs (bench, flow through global placement, early sign-off)"
-	@echo "make bench      signoff lock, design and bench checks"
+	@echo "make test       CI: model self-check, bench, flow through global placement, early sign-off"
+	@echo "make bench      sign-off lock, design and bench checks"
 	@echo "make cases      regenerate tests/cases from the reference model"
-	@echo "make signoff    whole flow to GDS, then every sign-off check and the project's own scripts"
+	@echo "make place      synthesis, floorplan, scan swap, power grid and global placement"
+	@echo "make signoff    the flow to GDS, every sign-off check and the project's own scripts"
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+test: model-check bench four-state place-check early
 
 # ---------------------------------------------------------------------------
 # Function
 # ---------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(THREADS)
 
 cases:
 	python3 model/make_cases.py
@@ -29,4 +40,12 @@ cases:
 model-check:
 	python3 model/check_model.py
 
--include flow/flow.mk
+# ---------------------------------------------------------------------------
+# Constraints and taps on the placed block
+# ---------------------------------------------------------------------------
+
+early: $(PLACED)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED) --out $(BUILD)/signoff/early -j $(THREADS)
+
+include flow/flow.mk
+include scripts/checks.mk

@@ -707,6 +707,11 @@ testbench must accept either outcome.
    * - core reset during a report transfer
      - The last transfer completes at the edge given in the specification,
        section Reset sequence. Reports still in the queue are lost.
+   * - frame pulse in the first core cycles after core_rst_n is released
+     - Ignored if sampled before the edge given in the specification, section
+       Minimum length and first accepting cycle. From that edge it is acted
+       on, and because no lane has a word after a new marker yet, it sets
+       STATUS.align_error.
    * - APB access during core_rst_n, or before its release is seen on the APB
        side
      - Error response with no wait state, and no effect (5.2).
@@ -726,8 +731,8 @@ testbench must accept either outcome.
        An access that the master still holds at the release is taken again as
        a new access.
    * - APB access in the first cycle after apb_rst_n is released
-     - Taken at the edge given in the specification, section Minimum length
-       and first accepting cycle.
+     - Taken, and completed, at the edges given in the specification,
+       section Minimum length and first accepting cycle.
    * - APB access during or after a lane reset
      - Normal. STATUS.lane_in_reset shows the lane.
 

@@ -671,10 +671,14 @@ Sums, phases, peaks and windows are not reset. They are cleared by the next
 release, and no strobe runs between. An APB access in progress when core_rst_n
 is asserted completes with PSLVERR or normally, and every register ends at its
 reset value in both cases. A write in progress when apb_rst_n is asserted is
-performed once or not at all, and its completion is not signalled. While either
-side of the register crossing is in reset, the other side's toggle follows the
-synchronized value, so both sides agree at release and no request is left
-pending.
+performed once or not at all, and its completion is not signalled.
+
+While either side of the register crossing is in reset, the acknowledge toggle
+in the core copies the synchronized request toggle, and the APB slave does not
+change its request toggle while the core is not ready. Both toggles therefore
+agree at release without a round trip, and no request is left pending. A
+request that reaches the register file while it is in reset is dropped, and its
+access ends with PSLVERR.
 
 9.4 Minimum length and first accepting cycle
 --------------------------------------------
@@ -687,17 +691,35 @@ cycle in which each port accepts a transfer after release.
 =============  ==============================  =================================================================================================
 Reset          Minimum length                  First accepting cycle after release
 =============  ==============================  =================================================================================================
-core_rst_n     24 core cycles (21.7 ns)        rpt_valid and frame_pulse act from core edge 5. APB accesses get PSLVERR until port_enable's rise
-                                               reaches the APB side, at most 3 core plus 3 APB cycles (33 ns), and are performed from then on
-apb_rst_n      2 APB cycles (20 ns)            an access whose setup cycle ends at APB edge 5 is the first taken, and completes at edge 6 at the
-                                               earliest. An access held over the release waits with apb_pready 0 and is taken at edge 5
+core_rst_n     32 core cycles (28.9 ns)        a frame pulse sampled at core edge 4 or later is acted on, and one sampled at edge 3 or earlier is
+                                               ignored. The report queue is empty, so rpt_valid stays 0 until the first report of a new window.
+                                               APB accesses get PSLVERR until port_enable's rise reaches the APB side, at most 3 core plus 3 APB
+                                               cycles (33 ns), and are performed from then on with the wait states of a running core
+apb_rst_n      2 APB cycles (20 ns)            an access whose setup cycle ends at APB edge 5 is the first taken. It completes at edge 6 with an
+                                               error response or at edge 9 as a register access. An access held over the release waits with
+                                               apb_pready 0 and is taken at edge 5
 laneN_rst_n    2 lane cycles (65.1 ns)         the first marker accepted is the one captured at lane edge 9 (the lane port is closed before)
 =============  ==============================  =================================================================================================
 
-The core reset must last two APB cycles, because the APB side must capture the
-core's in-reset level at a clean edge to answer PSLVERR and to realign its
-toggle. The APB reset and the lane resets are seen in the core domain within
-three core cycles, so their length is set by their own synchronizer.
+The core reset length is set by the register crossing. Until the core's
+in-reset level has crossed to the APB side, which takes up to two APB cycles
+after port_enable falls, the slave can still send a request. That request must
+reach the register file while the register file is still in reset, so that it
+is dropped and not performed after the release. At the crossing bounds of
+section 10 this needs 20 ns plus four core cycles (23.6 ns). The stated 32 core
+cycles also let the acknowledge cross back before the APB side sees the
+release, so the first access after it has no extra wait state.
+
+The APB reset returns the request toggle to 0 at APB edge 3 after assertion
+(edge 4 if the assertion meets edge 1's setup window). The core must see that
+value while it still sees the APB side in reset, so the toggle must settle at
+least one APB cycle before port_enable rises at edge 3 after release. Two APB
+cycles give that. The lane resets are seen in the core domain within three core
+cycles, so their length is set by their own synchronizer.
+
+frame_pulse is registered at the port by a flop without reset. lane_align
+leaves reset at edge 4, so a pulse registered at edge 4 is acted on at edge 5.
+It finds the alignment in SEARCH and sets STATUS.align_error.
 
 The lane figure holds for a lane reset alone, with the other lanes stopped. The
 lane leaves reset at edge 4 with search already high, raises stopped at edge 5,

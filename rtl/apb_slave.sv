@@ -74,13 +74,12 @@ module apb_slave (
   assign abort         = waiting && !core_ready;
 
   // Request toggle
-  // While the core is in reset the toggle follows the acknowledge, so both
-  // sides agree when the core comes out of reset and nothing is pending.
+  // The toggle is held while the core is not ready. The register file copies
+  // it while the core is in reset, so a request sent just before the reset
+  // was seen here is dropped there and never performed after the release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_toggle <= 1'b0;
-    end else if (!core_ready) begin
-      request_toggle <= acknowledge_seen;
     end else if (start_request) begin
       request_toggle <= !request_toggle;
     end

@@ -105,12 +105,11 @@ module register_file
   assign command_nco = (command_word[9:4] == 6'h04);
 
   // Acknowledge toggle
-  // While the APB side is in reset the toggle follows the request, so both
-  // sides agree when it comes out of reset and nothing is pending.
+  // While either side is in reset the toggle copies the synchronized request
+  // instead of taking a fixed value. Both sides then agree at the release
+  // without a round trip, and a request still pending is dropped.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge_toggle <= 1'b0;
-    end else if (!apb_ready) begin
+    if (!rst_n || !apb_ready) begin
       acknowledge_toggle <= request_seen;
     end else if (execute_valid) begin
       acknowledge_toggle <= !acknowledge_toggle;

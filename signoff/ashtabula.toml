@@ -24,6 +24,18 @@ name = "shift"
 sdc  = ["constraints/ashtabula_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Test port budgets
+# ---------------------------------------------------------------------------
+
+# In shift mode every data port is timed against the test clock, with the
+# budget that the specification gives for the test interface.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "lane*_data", "lane*_ctrl", "frame_pulse", "rpt_*", "apb_p*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 

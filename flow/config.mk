@@ -1,0 +1,119 @@
+# ============================================================================
+# config.mk - OpenROAD-flow-scripts settings of the ashtabula block
+# ============================================================================
+#
+# Sections follow the stages of the flow. flow.mk redoes a stage when the
+# text of this file up to the end of that stage's section changes, so a
+# setting belongs in the section of the first stage that reads it.
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export PROJECT_ROOT
+
+# ----------------------------------------------------------------------------
+# Design, kit and corners
+# ----------------------------------------------------------------------------
+export PLATFORM          = asap7
+export DESIGN_NAME       = ashtabula
+export DESIGN_NICKNAME   = ashtabula
+export WORK_HOME         = $(PROJECT_ROOT)/build/flow
+export NUM_CORES         = 8
+
+# LVT first: flops and clock buffers take the first Vt named
+export ASAP7_USE_VT      = LVT RVT SLVT
+
+export SRAM_LEF_DIR      = $(FLOW_HOME)/platforms/asap7/lef
+export SRAM_LIB_DIR      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+export ADDITIONAL_LEFS   = $(SRAM_LEF_DIR)/fakeram_256x128.lef \
+                           $(SRAM_LEF_DIR)/fakeram7_128x64.lef
+export ADDITIONAL_LIBS   = $(SRAM_LIB_DIR)/fakeram_256x128.lib \
+                           $(SRAM_LIB_DIR)/fakeram7_128x64.lib
+
+# The macros have a typical view only, so both corners read it
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export SDC_FILE          = $(PROJECT_ROOT)/constraints/ashtabula_func.sdc
+export ASHTABULA_SDC     = $(SDC_FILE)
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+RTL_DIR = $(PROJECT_ROOT)/rtl
+
+RTL_PACKAGES = $(RTL_DIR)/ashtabula_pkg.sv $(RTL_DIR)/twiddle_pkg.sv
+
+# Packages first, then every module in any order
+export VERILOG_FILES = $(RTL_PACKAGES) \
+                       $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+export SYNTH_HDL_FRONTEND      = slang
+
+# Every module keeps its name, so that cells of one combiner column can be
+# found by query and read per column
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Plain adders and ABC's delay script without Yosys's own ABC pass: the stock
+# adder cells left wide products far short of the core period
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 904
+
+# The pre-compensation's sine table is a 512-word ROM, which becomes gates
+export SYNTH_MEMORY_MAX_BITS   = 8192
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core holds the synthesized cells and the nine macros at 54%, 4:1
+export CORE_UTILIZATION   = 54
+export CORE_ASPECT_RATIO  = 0.25
+export CORE_MARGIN        = 2
+
+# Pins and macros
+export FOOTPRINT_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
+
+# Scan flops replace the plain flops before any placement
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/swap_flops.tcl
+
+# Rows stop this far from every macro edge
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.0
+
+export PDN_TCL            = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY      = 0.64
+
+# The timing-driven mode's trial repairs stalled for over 25 minutes in wire
+# estimates of nets with thousands of pins. Placement follows wirelength and
+# routability, and timing is repaired once the clock tree stands.
+export GPL_TIMING_DRIVEN  = 0
+
+# Chains are stitched on a first placement, before timing-driven placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan/stitch_chains.tcl
+
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Timing repair waits for the constraints on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/pre_final_report.tcl

@@ -1,0 +1,121 @@
+# ============================================================================
+# flow.mk - flow stages and placement checks of the ashtabula block
+# ============================================================================
+#
+# Included by the top Makefile. Each stage saves its database in
+# build/flow/results and is redone only when the content of its inputs
+# changes: a stamp holds the hashes of those inputs and is rewritten only when
+# one of them differs.
+
+flow_dir      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+flow_root     := $(abspath $(flow_dir)/..)
+flow_work     := $(flow_root)/build/flow
+flow_results  := $(flow_work)/results/asap7/ashtabula/base
+flow_stamps   := $(flow_work)/stamps
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so the list is given on
+# make's command line. DFFHQx4 has no scan twin.
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(flow_dir)/config.mk \
+            DONT_USE_CELLS='$(flow_dont_use)'
+
+flow_rtl         = $(wildcard $(flow_root)/rtl/*.sv)
+flow_constraints = $(flow_root)/constraints/ashtabula_func.sdc \
+                   $(flow_root)/constraints/ashtabula_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+# $(1) the stage's input files, $(2) the title of the next section of
+# config.mk, where the stage's settings end (none for the last stage)
+define flow_stamp
+	@mkdir -p $(flow_stamps)
+	@sha256sum $(1) > $@.new
+	@awk -v stop='$(2)' 'stop != "" && $$0 == "# " stop {exit} {print}' $(flow_dir)/config.mk >> $@.new
+	@echo 'DONT_USE_CELLS $(flow_dont_use)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: flow-inputs
+flow-inputs:
+
+$(flow_stamps)/synth: flow-inputs
+	$(call flow_stamp,$(flow_rtl),Floorplan)
+
+$(flow_stamps)/constraints: flow-inputs
+	$(call flow_stamp,$(flow_constraints),Floorplan)
+
+$(flow_stamps)/floorplan: flow-inputs
+	$(call flow_stamp,$(flow_dir)/floorplan.tcl $(flow_dir)/pdn.tcl $(flow_dir)/scan/swap_flops.tcl,Placement)
+
+$(flow_stamps)/place: flow-inputs
+	$(call flow_stamp,$(flow_dir)/scan/stitch_chains.tcl,Clock tree)
+
+$(flow_stamps)/cts: flow-inputs
+	$(call flow_stamp,$(flow_dir)/post_cts.tcl,Routing)
+
+$(flow_stamps)/route: flow-inputs
+	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl,)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan place cts route final
+
+synth: $(flow_results)/1_synth.odb
+floorplan: $(flow_results)/2_floorplan.odb
+place: $(flow_results)/3_place.odb
+cts: $(flow_results)/4_cts.odb
+route: $(flow_results)/5_route.odb
+final: $(flow_results)/6_final.odb
+
+$(flow_results)/1_2_yosys.v: $(flow_stamps)/synth
+	$(flow_orfs) do-yosys-canonicalize do-yosys
+
+# The flow carries the SDC from stage to stage, so a new SDC starts here
+$(flow_results)/1_synth.odb: $(flow_results)/1_2_yosys.v $(flow_stamps)/constraints
+	$(flow_orfs) do-1_synth
+
+$(flow_results)/2_floorplan.odb: $(flow_results)/1_synth.odb $(flow_stamps)/floorplan
+	$(flow_orfs) do-floorplan
+
+$(flow_results)/3_place.odb: $(flow_results)/2_floorplan.odb $(flow_stamps)/place
+	$(flow_orfs) do-place
+
+$(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(flow_stamps)/cts
+	$(flow_orfs) do-cts
+
+$(flow_results)/5_route.odb: $(flow_results)/4_cts.odb $(flow_stamps)/route
+	$(flow_orfs) do-route
+
+$(flow_results)/6_final.odb: $(flow_results)/5_route.odb
+	$(flow_orfs) do-finish gds
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Both run in the flow's environment, which holds its settings and corners
+flow_run = $(flow_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: place-check floorplan-check floorplan-check-demo
+
+# Constraints, placement and supply of the placed block
+place-check: $(flow_results)/3_place.odb floorplan-check
+	$(call flow_run,$(flow_dir)/place_check.tcl,place_check)
+
+# Floorplan and scan targets held against the placed block
+floorplan-check: $(flow_results)/3_place.odb
+	$(call flow_run,$(flow_root)/scripts/floorplan_check.tcl,floorplan_check)
+
+# The same check on the placed block with one macro turned on its side must
+# fail
+floorplan-check-demo: $(flow_results)/3_place.odb
+	@if FLOORPLAN_CHECK_DEMO=rotate $(call flow_run,$(flow_root)/scripts/floorplan_check.tcl,floorplan_check_demo); then \
+	    echo "floorplan check passed a turned macro"; exit 1; \
+	else \
+	    echo "floorplan check refused the turned macro, as it must"; \
+	fi

@@ -529,7 +529,8 @@ edge 0 be the core edge that registers the pulse. The outcome is as follows:
   the cycle after edge 1. That cycle is the release cycle. It makes the first
   lockstep read, clears every per-beam ring of sums, phases and peaks, the
   repetition count and the windows, and latches the first window. The aligned
-  sample register, which holds word 0 of every lane, loads at edge 2.
+  sample registers, one beside each lane's buffer, load word 0 of every lane at
+  edge 2, and two register stages carry the words to the centre.
   The release keeps the NCO frequency words. They sit in a ring of 16 words,
   each tagged with its beam, that turns once a cycle while the block is not
   aligned until beam 0's word is at its head and then stays there, so the
@@ -551,7 +552,7 @@ so the frame-pulse-to-sample latency never changes between link restarts.
 ----------------------
 
 The lane latency is the time from the last lane's word 0 at its port to the
-core edge that loads the aligned sample register. It must be at most
+core edge that loads the aligned sample registers. It must be at most
 2 x 32.552 + 6 x 0.9042 = 70.53 ns. Let t_M be the laneN_clk edge, at the last
 lane's clock pin, that captures its marker. The PCS launches word 0 at that
 edge, and word 0 is at the port from t_M + d, where d is the input delay (2.0 to
@@ -571,10 +572,12 @@ second flop                                                     0.904 ns    35.3
 ==============================================================  ==========  ============
 
 The release decision reads the level straight from the second synchronizer
-flop, so edge 0 may be the edge that loads that flop. Every register added
-between the synchronizer and the release decision would move the earliest end
-by one core period. The latest end is set by the budget, since the aligned
-sample loads two cycles after edge 0. Both ends are given in the following
+flop: each receiver compares the synchronized Gray write pointer with its Gray
+read pointer beside the synchronizer and sends the not-empty and full results
+to the release register. Edge 0 may therefore be the edge that loads that
+flop. Every register added between the synchronizer and the release decision
+would move the earliest end by one core period. The latest end is set by the
+budget, since the aligned sample loads two cycles after edge 0. Both ends are given in the following
 table, with core edges taken at the mean clock arrival at the core registers.
 
 ============  ===================================  ================================================

@@ -117,7 +117,8 @@ module ashtabula
   logic [NUM_LANES-1:0][31:0]           lane_data;
   logic [NUM_LANES-1:0]                 lane_ctrl;
   logic [NUM_LANES-1:0][32:0]           lane_word;
-  logic [NUM_LANES-1:0][FIFO_PTR_W-1:0] lane_level;
+  logic [NUM_LANES-1:0]                 lane_not_empty;
+  logic [NUM_LANES-1:0]                 lane_full;
   logic [NUM_LANES-1:0]                 lane_stopped;
   logic [NUM_LANES-1:0]                 lane_in_reset;
   logic                                 search;
@@ -140,7 +141,8 @@ module ashtabula
       .search        (search),
       .read          (lane_read),
       .read_word     (lane_word[lane]),
-      .level         (lane_level[lane]),
+      .not_empty     (lane_not_empty[lane]),
+      .full          (lane_full[lane]),
       .stopped       (lane_stopped[lane]),
       .lane_in_reset (lane_in_reset[lane])
     );
@@ -165,7 +167,8 @@ module ashtabula
     .clk                (core_clk),
     .rst_n              (core_unit_rst_n[RESET_ALIGN]),
     .frame_pulse        (frame_pulse),
-    .lane_level         (lane_level),
+    .lane_not_empty     (lane_not_empty),
+    .lane_full          (lane_full),
     .lane_stopped       (lane_stopped),
     .lane_in_reset      (lane_in_reset),
     .lane_word          (lane_word),

@@ -8,7 +8,8 @@ module lane_align
   input  logic                                    clk,
   input  logic                                    rst_n,
   input  logic                                    frame_pulse,
-  input  logic [NUM_LANES-1:0][FIFO_PTR_W-1:0]    lane_level,
+  input  logic [NUM_LANES-1:0]                    lane_not_empty,
+  input  logic [NUM_LANES-1:0]                    lane_full,
   input  logic [NUM_LANES-1:0]                    lane_stopped,
   input  logic [NUM_LANES-1:0]                    lane_in_reset,
   input  logic [NUM_LANES-1:0][32:0]              lane_word,
@@ -31,7 +32,9 @@ module lane_align
   localparam int LANE_W  = $clog2(NUM_LANES);
   localparam int COUNT_W = INDEX_W + LANE_W;
 
-  localparam int ERROR_HOLD = 4;
+  localparam int ERROR_HOLD   = 4;
+  localparam int CARRY_STAGES = 1;
+  localparam int ISSUE_CYCLE  = CARRY_STAGES + 1;
 
   typedef enum logic [1:0] {
     SEARCH  = 2'd0,
@@ -42,21 +45,14 @@ module lane_align
   // ==========================================================================
   // Lane status
   // ==========================================================================
-  logic [NUM_LANES-1:0] lane_empty;
-  logic [NUM_LANES-1:0] lane_full;
-  logic                 all_stopped;
-  logic                 any_in_reset;
-  logic                 any_empty;
-  logic                 any_full;
-
-  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_status
-    assign lane_empty[lane] = (lane_level[lane] == '0);
-    assign lane_full[lane]  = lane_level[lane][FIFO_PTR_W-1];
-  end
+  logic all_stopped;
+  logic any_in_reset;
+  logic any_empty;
+  logic any_full;
 
   assign all_stopped  = &lane_stopped;
   assign any_in_reset = |lane_in_reset;
-  assign any_empty    = |lane_empty;
+  assign any_empty    = !(&lane_not_empty);
   assign any_full     = |lane_full;
 
   // ==========================================================================
@@ -156,12 +152,16 @@ module lane_align
   // ==========================================================================
   // Slot sequencing
   // ==========================================================================
-  // The read cycle has slot 0 and slot_cycle 0. Lane N's word is issued in
-  // the cycle with slot N and slot_cycle 1, every 9 cycles from the load.
+  // The read cycle has slot 0 and slot_cycle 0. The aligned sample registers
+  // in the receivers load at its end, and the words reach the centre
+  // ISSUE_CYCLE cycles after the read. Lane N's word is issued in the cycle
+  // with slot N and slot_cycle ISSUE_CYCLE.
   logic [COUNT_W-1:0] word_count;
+  logic               issue_cycle;
   logic               issue;
 
-  assign issue = (state == ALIGNED) && (state_next == ALIGNED) && (slot_cycle == '0);
+  assign issue_cycle = (slot_cycle == SLOT_W'(ISSUE_CYCLE));
+  assign issue       = (state == ALIGNED) && (state_next == ALIGNED) && issue_cycle;
 
   always_ff @(posedge clk) begin
     if (state_next != ALIGNED || state != ALIGNED) begin
@@ -183,30 +183,32 @@ module lane_align
     end
   end
 
-  // Aligned sample register
-  // A control word is issued as a zero sample with smp_ctrl set.
-  logic [NUM_LANES-1:0][31:0] load_data;
-  logic [NUM_LANES-1:0]       load_ctrl;
-  logic [NUM_LANES-1:0][31:0] sample_data;
-  logic [NUM_LANES-1:0]       sample_ctrl;
-
-  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_load
-    assign load_data[lane] = lane_word[lane][32] ? 32'd0 : lane_word[lane][31:0];
-    assign load_ctrl[lane] = lane_word[lane][32];
-  end
+  // Carry to the centre
+  // Each receiver holds its word for a whole word period, so plain registers
+  // carry it across the die; every lane is issued after its word has arrived.
+  logic [NUM_LANES-1:0][32:0] carry_word [CARRY_STAGES];
 
   always_ff @(posedge clk) begin
-    if (lane_read) begin
-      sample_data <= load_data;
-      sample_ctrl <= load_ctrl;
-    end else if (issue) begin
-      sample_data <= {sample_data[NUM_LANES-1], sample_data[NUM_LANES-1:1]};
-      sample_ctrl <= {sample_ctrl[NUM_LANES-1], sample_ctrl[NUM_LANES-1:1]};
+    carry_word[0] <= lane_word;
+    for (int stage = 1; stage < CARRY_STAGES; stage++) begin
+      carry_word[stage] <= carry_word[stage-1];
     end
   end
 
-  assign smp_data = sample_data[0];
-  assign smp_ctrl = sample_ctrl[0];
+  // Sample issue
+  // A control word is issued as a zero sample with smp_ctrl set. The sample
+  // fields load in every issue cycle and only smp_valid waits for the state,
+  // which keeps the lane status off their load enable.
+  logic [32:0] issue_word;
+
+  assign issue_word = carry_word[CARRY_STAGES-1][slot];
+
+  always_ff @(posedge clk) begin
+    if (issue_cycle) begin
+      smp_data <= issue_word[32] ? 32'd0 : issue_word[31:0];
+      smp_ctrl <= issue_word[32];
+    end
+  end
 
   // Sample strobe, beam and index
   always_ff @(posedge clk) begin
@@ -217,12 +219,15 @@ module lane_align
     end
   end
 
+  // The word period's beam and index are taken at the read, which comes after
+  // the last issue of the period before.
   always_ff @(posedge clk) begin
     if (lane_read) begin
-      smp_beam  <= {2'b00, word_count[LANE_W-1:0]};
-      smp_index <= word_count[COUNT_W-1:LANE_W];
-    end else if (issue) begin
-      smp_beam[BEAM_W-1:LANE_W] <= smp_beam[BEAM_W-1:LANE_W] + 1'b1;
+      smp_beam[LANE_W-1:0] <= word_count[LANE_W-1:0];
+      smp_index            <= word_count[COUNT_W-1:LANE_W];
+    end
+    if (issue_cycle) begin
+      smp_beam[BEAM_W-1:LANE_W] <= slot;
     end
   end
 

@@ -15,7 +15,8 @@ module lane_receiver
   input  logic                  search,
   input  logic                  read,
   output logic [32:0]           read_word,
-  output logic [FIFO_PTR_W-1:0] level,
+  output logic                  not_empty,
+  output logic                  full,
   output logic                  stopped,
   output logic                  lane_in_reset
 );
@@ -28,15 +29,6 @@ module lane_receiver
 
   function automatic pointer_t binary_to_gray(input pointer_t value);
     return value ^ (value >> 1);
-  endfunction
-
-  function automatic pointer_t gray_to_binary(input pointer_t value);
-    pointer_t result;
-    result[POINTER_W-1] = value[POINTER_W-1];
-    for (int bit_index = POINTER_W - 2; bit_index >= 0; bit_index--) begin
-      result[bit_index] = result[bit_index+1] ^ value[bit_index];
-    end
-    return result;
   endfunction
 
   // ==========================================================================
@@ -206,8 +198,22 @@ module lane_receiver
     end
   end
 
-  // Level and read word
-  assign level     = gray_to_binary(write_gray_core) - read_binary;
-  assign read_word = buffer[read_binary[ADDRESS_W-1:0]];
+  // Buffer state seen by the core
+  // Both are compared on the Gray codes, next to the synchronizer, because the
+  // release decision takes them straight from its second flop. Full is level
+  // 16, which has the two upper Gray bits inverted and the rest equal; a level
+  // above 16 needs an underflow or a lane reset, and both end the alignment
+  // first.
+  assign not_empty = (write_gray_core != read_gray);
+  assign full      = (write_gray_core == {~read_gray[POINTER_W-1:POINTER_W-2], read_gray[POINTER_W-3:0]});
+
+  // Aligned sample register
+  // The lockstep read loads the word at the read pointer here, beside the
+  // buffer, so that the read multiplexer stays local.
+  always_ff @(posedge core_clk) begin
+    if (read) begin
+      read_word <= buffer[read_binary[ADDRESS_W-1:0]];
+    end
+  end
 
 endmodule

@@ -50,6 +50,16 @@ module combiner_column
   localparam int SQUARE_PAIRS   = (ABSOLUTE_W + 1) / 2;
   localparam int SQUARE_ROWS    = SQUARE_PAIRS + 1;
 
+  // Control copies, one flop for every 12 to 13 gate loads
+  localparam int HALF_W         = (ROW_W + 1) / 2;
+  localparam int OPERAND_GROUPS = 2;
+  localparam int SELECT_COPIES  = 4;
+  localparam int CLEAR_GROUP_W  = 12;
+  localparam int CLEAR_COPIES   = 2 * ((ACCUMULATOR_W + CLEAR_GROUP_W - 1) / CLEAR_GROUP_W);
+  localparam int SQUARE_COPIES  = 2;
+  localparam int KEEP_GROUP_W   = 13;
+  localparam int KEEP_COPIES    = (MAGNITUDE_W + KEEP_GROUP_W - 1) / KEEP_GROUP_W;
+
   // Carry-save trees: real rotation, imag rotation, square
   localparam int TREES          = 3;
   localparam int SQUARE_TREE    = 2;
@@ -142,13 +152,19 @@ module combiner_column
   // ==========================================================================
   // Cycle taps
   // ==========================================================================
+  // Wide selects and enables are registered copies taken from tap_next,
+  // so they equal their tap decode in every cycle but the one after a reset
+  // edge, when no result is in flight.
   logic [LATENCY:1] tap;
+  logic [LATENCY:1] tap_next;
+
+  assign tap_next = {tap[LATENCY-1:1], sums_valid_in};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tap <= '0;
     end else begin
-      tap <= {tap[LATENCY-1:1], sums_valid_in};
+      tap <= tap_next;
     end
   end
 
@@ -181,41 +197,83 @@ module combiner_column
   // ==========================================================================
   // Lag sum select
   // ==========================================================================
-  logic [NUM_LAGS-1:0] lag_select;
-  logic [LAG_W-1:0]    operand_real;
-  logic [LAG_W-1:0]    operand_imag;
+  // Each tree reads its own copy of both operands. Select copy
+  // 2 part + half serves one half of one operand.
+  logic [NUM_LAGS-1:0]                          lag_select_next;
+  logic [SELECT_COPIES-1:0][NUM_LAGS-1:0]       lag_select;
+  logic [1:0][LAG_W-1:0]                        operand_next;
+  logic [OPERAND_GROUPS-1:0][1:0][LAG_W-1:0]    operand_copy;
+  logic [LAG_W-1:0]                             operand_real;
+  logic [LAG_W-1:0]                             operand_imag;
+  logic [LAG_W-1:0]                             swapped_real;
+  logic [LAG_W-1:0]                             swapped_imag;
 
   for (genvar lag = 0; lag < NUM_LAGS; lag++) begin : select_lag
-    assign lag_select[lag] = tap[FIRST_SELECT+lag] | tap[FIRST_SELECT+lag+3] | tap[FIRST_SELECT+lag+6];
+    assign lag_select_next[lag] = tap_next[FIRST_SELECT+lag]
+                                | tap_next[FIRST_SELECT+lag+3]
+                                | tap_next[FIRST_SELECT+lag+6];
   end
 
-  always_ff @(posedge clk) begin
-    operand_real <= ({LAG_W{lag_select[0]}} & sums[0])
-                  | ({LAG_W{lag_select[1]}} & sums[2])
-                  | ({LAG_W{lag_select[2]}} & sums[4]);
-    operand_imag <= ({LAG_W{lag_select[0]}} & sums[1])
-                  | ({LAG_W{lag_select[1]}} & sums[3])
-                  | ({LAG_W{lag_select[2]}} & sums[5]);
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : select_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lag_select[copy] <= lag_select_next;
+    end
   end
+
+  for (genvar part = 0; part < 2; part++) begin : operand_parts
+    for (genvar position = 0; position < LAG_W; position++) begin : operand_bits
+      localparam int COPY = 2 * part + position / HALF_W;
+      assign operand_next[part][position] =
+          (lag_select[COPY][0] & sums[part][position])
+        | (lag_select[COPY][1] & sums[part+2][position])
+        | (lag_select[COPY][2] & sums[part+4][position]);
+    end
+  end
+
+  for (genvar group = 0; group < OPERAND_GROUPS; group++) begin : operand_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      operand_copy[group] <= operand_next;
+    end
+  end
+
+  assign operand_real = operand_copy[0][0];
+  assign operand_imag = operand_copy[0][1];
+  assign swapped_real = operand_copy[1][0];
+  assign swapped_imag = operand_copy[1][1];
 
   // ==========================================================================
   // Rotation rows
   // ==========================================================================
   // real = Sr wr + Si wi and imag = Si wr + Sr (-wi), each as 12 Booth rows
   // and one row holding the sign-extension constant and the +1 terms.
+  // The low and high halves of a row take separate copies of the digit code
   function automatic logic [ACCUMULATOR_W-1:0] booth_row(input logic [LAG_W-1:0] multiplicand,
-                                                         input logic [2:0] code,
+                                                         input logic [1:0][2:0] code,
                                                          input int digit);
-    logic [ROW_W-1:0] selected;
+    logic [ROW_W-1:0] extended;
+    logic [ROW_W-1:0] doubled;
     logic [ROW_W-1:0] flipped;
-    selected = ({ROW_W{code[0]}} & {multiplicand[LAG_W-1], multiplicand})
-             | ({ROW_W{code[1]}} & {multiplicand, 1'b0});
-    flipped  = selected ^ {ROW_W{code[2]}};
+    logic [2:0]       half_code;
+    extended = {multiplicand[LAG_W-1], multiplicand};
+    doubled  = {multiplicand, 1'b0};
+    for (int position = 0; position < ROW_W; position++) begin
+      half_code         = code[position/HALF_W];
+      flipped[position] = ((half_code[0] & extended[position]) | (half_code[1] & doubled[position]))
+                        ^ half_code[2];
+    end
     return ACCUMULATOR_W'({~flipped[ROW_W-1], flipped[ROW_W-2:0]}) << (2 * digit);
   endfunction
 
-  logic [ROTATIONS-1:0]                         rotation_phase;
-  logic [2:0][DIGITS-1:0][2:0]                  digit_code;
+  // Real factor codes serve a row in both trees, so they have a copy per
+  // row half and tree; the others have a copy per row half.
+  localparam int CODE_COPIES = 4;
+
+  logic [ROTATIONS-1:0]                         rotation_next;
+  logic [DIGITS-1:0][CODE_COPIES-1:0][2:0]      real_code;
+  logic [1:0][DIGITS-1:0][1:0][2:0]             cross_code;
+  logic [1:0][2*DIGITS-1:0]                     negation_next;
   logic [1:0][2*DIGITS-1:0]                     negation_total;
   logic [ROTATION_ROWS-1:0][ACCUMULATOR_W-1:0]  real_rows;
   logic [ROTATION_ROWS-1:0][ACCUMULATOR_W-1:0]  imag_rows;
@@ -224,13 +282,39 @@ module combiner_column
   logic [ACCUMULATOR_W-1:0]                     imag_sum;
   logic [ACCUMULATOR_W-1:0]                     imag_carry;
 
-  assign rotation_phase = tap[FIRST_ROWS+ROTATIONS-1:FIRST_ROWS];
+  assign rotation_next = tap_next[FIRST_ROWS+ROTATIONS-1:FIRST_ROWS];
 
-  for (genvar operand = 0; operand < 3; operand++) begin : operand_digits
+  // A field no rotation uses is a constant zero, with no flop
+  for (genvar factor_operand = 0; factor_operand < 3; factor_operand++) begin : operand_digits
+    localparam int COPIES = (factor_operand == REAL_FACTOR) ? CODE_COPIES : 2;
     for (genvar digit = 0; digit < DIGITS; digit++) begin : digit_controls
       for (genvar field = 0; field < 3; field++) begin : field_control
-        localparam logic [ROTATIONS-1:0] MASK = digit_mask(operand, digit, 2'(field));
-        assign digit_code[operand][digit][field] = |(rotation_phase & MASK);
+        localparam logic [ROTATIONS-1:0] MASK = digit_mask(factor_operand, digit, 2'(field));
+
+        logic [COPIES-1:0] code;
+
+        if (MASK == '0) begin : unused
+          assign code = '0;
+        end else begin : registered
+          logic code_next;
+
+          assign code_next = |(rotation_next & MASK);
+
+          for (genvar copy = 0; copy < COPIES; copy++) begin : copies
+            (* keep *)
+            always_ff @(posedge clk) begin
+              code[copy] <= code_next;
+            end
+          end
+        end
+
+        for (genvar copy = 0; copy < COPIES; copy++) begin : outputs
+          if (factor_operand == REAL_FACTOR) begin : real_factor
+            assign real_code[digit][copy][field] = code[copy];
+          end else begin : cross_factor
+            assign cross_code[factor_operand-1][digit][copy][field] = code[copy];
+          end
+        end
       end
     end
   end
@@ -238,15 +322,19 @@ module combiner_column
   for (genvar position = 0; position < 2 * DIGITS; position++) begin : negation_bits
     localparam logic [ROTATIONS-1:0] REAL_MASK = negation_mask(IMAG_FACTOR, 4'(position));
     localparam logic [ROTATIONS-1:0] IMAG_MASK = negation_mask(NEGATED_IMAG, 4'(position));
-    assign negation_total[0][position] = |(rotation_phase & REAL_MASK);
-    assign negation_total[1][position] = |(rotation_phase & IMAG_MASK);
+    assign negation_next[0][position] = |(rotation_next & REAL_MASK);
+    assign negation_next[1][position] = |(rotation_next & IMAG_MASK);
+  end
+
+  always_ff @(posedge clk) begin
+    negation_total <= negation_next;
   end
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : booth_rows
-    assign real_rows[2*digit]   = booth_row(operand_real, digit_code[REAL_FACTOR][digit], digit);
-    assign real_rows[2*digit+1] = booth_row(operand_imag, digit_code[IMAG_FACTOR][digit], digit);
-    assign imag_rows[2*digit]   = booth_row(operand_imag, digit_code[REAL_FACTOR][digit], digit);
-    assign imag_rows[2*digit+1] = booth_row(operand_real, digit_code[NEGATED_IMAG][digit], digit);
+    assign real_rows[2*digit]   = booth_row(operand_real, real_code[digit][1:0], digit);
+    assign real_rows[2*digit+1] = booth_row(operand_imag, cross_code[IMAG_FACTOR-1][digit], digit);
+    assign imag_rows[2*digit]   = booth_row(swapped_imag, real_code[digit][3:2], digit);
+    assign imag_rows[2*digit+1] = booth_row(swapped_real, cross_code[NEGATED_IMAG-1][digit], digit);
   end
 
   assign real_rows[2*DIGITS] = BOOTH_CONSTANT | ACCUMULATOR_W'(negation_total[0]);
@@ -281,15 +369,30 @@ module combiner_column
   // ==========================================================================
   // Sum over lags
   // ==========================================================================
-  logic                     first_lag;
+  logic                     first_lag_next;
+  logic [CLEAR_COPIES-1:0]  first_lag;
+  logic [ACCUMULATOR_W-1:0] kept_real;
+  logic [ACCUMULATOR_W-1:0] kept_imag;
   logic [ACCUMULATOR_W-1:0] combined_real;
   logic [ACCUMULATOR_W-1:0] combined_imag;
 
-  assign first_lag = tap[FIRST_ROWS+1] | tap[FIRST_ROWS+4] | tap[FIRST_ROWS+7];
+  assign first_lag_next = tap_next[FIRST_ROWS+1] | tap_next[FIRST_ROWS+4] | tap_next[FIRST_ROWS+7];
+
+  for (genvar copy = 0; copy < CLEAR_COPIES; copy++) begin : clear_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      first_lag[copy] <= first_lag_next;
+    end
+  end
+
+  for (genvar position = 0; position < ACCUMULATOR_W; position++) begin : kept_bits
+    assign kept_real[position] = ~first_lag[2*(position/CLEAR_GROUP_W)] & combined_real[position];
+    assign kept_imag[position] = ~first_lag[2*(position/CLEAR_GROUP_W)+1] & combined_imag[position];
+  end
 
   always_ff @(posedge clk) begin
-    combined_real <= (first_lag ? '0 : combined_real) + real_sum_q + real_carry_q;
-    combined_imag <= (first_lag ? '0 : combined_imag) + imag_sum_q + imag_carry_q;
+    combined_real <= kept_real + real_sum_q + real_carry_q;
+    combined_imag <= kept_imag + imag_sum_q + imag_carry_q;
   end
 
   // ==========================================================================
@@ -297,14 +400,21 @@ module combiner_column
   // ==========================================================================
   // C = combined >>> 10. The squarer takes the ones' complement Y of C and
   // its sign s, and adds s (2Y + 1) to Y^2, so no negation is needed.
-  logic                      square_load;
-  logic [COMBINED_W-1:0]     bin_real;
-  logic [COMBINED_W-1:0]     bin_imag;
-  logic [COMBINED_W-1:0]     held_imag;
-  logic [COMBINED_W-1:0]     square_operand;
-  logic                      held_clk;
+  // The squarer operand is held twice, and each partial product takes one
+  // bit from either copy, which halves the load on every bit.
+  logic                                      square_load;
+  logic                                      square_load_next;
+  logic [2*SQUARE_COPIES-1:0]                square_load_copy;
+  logic [COMBINED_W-1:0]                     bin_real;
+  logic [COMBINED_W-1:0]                     bin_imag;
+  logic [COMBINED_W-1:0]                     folded_real;
+  logic [COMBINED_W-1:0]                     held_imag;
+  logic [SQUARE_COPIES-1:0][COMBINED_W-1:0]  square_next;
+  logic [SQUARE_COPIES-1:0][COMBINED_W-1:0]  square_operand;
+  logic                                      held_clk;
 
-  assign square_load = tap[FIRST_SQUARE] | tap[FIRST_SQUARE+3] | tap[FIRST_SQUARE+6];
+  assign square_load      = tap[FIRST_SQUARE] | tap[FIRST_SQUARE+3] | tap[FIRST_SQUARE+6];
+  assign square_load_next = tap_next[FIRST_SQUARE] | tap_next[FIRST_SQUARE+3] | tap_next[FIRST_SQUARE+6];
   assign bin_real    = combined_real[ACCUMULATOR_W-1:10];
   assign bin_imag    = combined_imag[ACCUMULATOR_W-1:10];
 
@@ -320,64 +430,103 @@ module combiner_column
                   bin_imag[ABSOLUTE_W-1:0] ^ {ABSOLUTE_W{bin_imag[COMBINED_W-1]}}};
   end
 
-  always_ff @(posedge clk) begin
-    if (square_load) begin
-      square_operand <= {bin_real[COMBINED_W-1],
-                         bin_real[ABSOLUTE_W-1:0] ^ {ABSOLUTE_W{bin_real[COMBINED_W-1]}}};
-    end else begin
-      square_operand <= held_imag;
+  assign folded_real = {bin_real[COMBINED_W-1],
+                        bin_real[ABSOLUTE_W-1:0] ^ {ABSOLUTE_W{bin_real[COMBINED_W-1]}}};
+
+  for (genvar copy = 0; copy < SQUARE_COPIES; copy++) begin : square_operands
+    for (genvar position = 0; position < COMBINED_W; position++) begin : operand_bits
+      localparam int LOAD = 2 * copy + position / HALF_W;
+      assign square_next[copy][position] = square_load_copy[LOAD] ? folded_real[position]
+                                                                   : held_imag[position];
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : load_copies
+      (* keep *)
+      always_ff @(posedge clk) begin
+        square_load_copy[2*copy+half] <= square_load_next;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      square_operand[copy] <= square_next[copy];
     end
   end
 
-  // Rows i and i + 13 of the squarer do not overlap, so each row holds two
-  function automatic logic [MAGNITUDE_W-1:0] square_row(input logic [ABSOLUTE_W-1:0] value,
+  // Rows i and i + 13 of the squarer do not overlap, so each row holds two.
+  // Product i j takes bit i from copy (j - i) mod 2 and bit j from the other.
+  function automatic logic [MAGNITUDE_W-1:0] square_row(input logic [ABSOLUTE_W-1:0] first,
+                                                        input logic [ABSOLUTE_W-1:0] second,
                                                         input int position);
     logic [MAGNITUDE_W-1:0] row;
     row = '0;
     if (position < ABSOLUTE_W) begin
-      row[2*position] = value[position];
+      row[2*position] = (position % 2 == 0) ? first[position] : second[position];
       for (int other = position + 1; other < ABSOLUTE_W; other++) begin
-        row[position+other+1] = value[position] & value[other];
+        if ((other - position) % 2 == 0) begin
+          row[position+other+1] = first[position] & second[other];
+        end else begin
+          row[position+other+1] = second[position] & first[other];
+        end
       end
     end
     return row;
   endfunction
 
-  logic [ABSOLUTE_W-1:0]                   square_value;
-  logic                                        square_sign;
+  logic [1:0][ABSOLUTE_W-1:0]                  square_value;
+  logic [1:0]                                  square_sign;
+  logic [ABSOLUTE_W-1:0]                       sign_row;
   logic [SQUARE_ROWS-1:0][MAGNITUDE_W-1:0]     square_rows;
   logic [MAGNITUDE_W-1:0]                      square_sum;
   logic [MAGNITUDE_W-1:0]                      square_carry;
 
-  assign square_sign  = square_operand[COMBINED_W-1];
-  assign square_value = square_operand[ABSOLUTE_W-1:0];
-
-  for (genvar pair = 0; pair < SQUARE_PAIRS; pair++) begin : square_pairs
-    assign square_rows[pair] = square_row(square_value, pair)
-                             | square_row(square_value, pair + SQUARE_PAIRS);
+  for (genvar copy = 0; copy < SQUARE_COPIES; copy++) begin : square_parts
+    assign square_sign[copy]  = square_operand[copy][COMBINED_W-1];
+    assign square_value[copy] = square_operand[copy][ABSOLUTE_W-1:0];
   end
 
-  assign square_rows[SQUARE_PAIRS] =
-    MAGNITUDE_W'({square_value & {ABSOLUTE_W{square_sign}}, square_sign});
+  for (genvar position = 0; position < ABSOLUTE_W; position++) begin : sign_bits
+    assign sign_row[position] = square_value[1-position/HALF_W][position] & square_sign[position/HALF_W];
+  end
+
+  for (genvar pair = 0; pair < SQUARE_PAIRS; pair++) begin : square_pairs
+    assign square_rows[pair] = square_row(square_value[0], square_value[1], pair)
+                             | square_row(square_value[0], square_value[1], pair + SQUARE_PAIRS);
+  end
+
+  assign square_rows[SQUARE_PAIRS] = MAGNITUDE_W'({sign_row, square_sign[0]});
 
   assign tree_rows[SQUARE_TREE] = square_rows;
   assign square_sum             = tree_sum[SQUARE_TREE];
   assign square_carry           = tree_carry[SQUARE_TREE];
 
-  logic [MAGNITUDE_W-1:0] square_sum_q;
-  logic [MAGNITUDE_W-1:0] square_carry_q;
-  logic                   second_square;
-  logic [MAGNITUDE_W-1:0] magnitude;
+  logic [MAGNITUDE_W-1:0]  square_sum_q;
+  logic [MAGNITUDE_W-1:0]  square_carry_q;
+  logic                    second_square_next;
+  logic [KEEP_COPIES-1:0]  second_square;
+  logic [MAGNITUDE_W-1:0]  kept_magnitude;
+  logic [MAGNITUDE_W-1:0]  magnitude;
 
   always_ff @(posedge clk) begin
     square_sum_q   <= square_sum;
     square_carry_q <= square_carry;
   end
 
-  assign second_square = tap[FIRST_SQUARE+3] | tap[FIRST_SQUARE+6] | tap[FIRST_SQUARE+9];
+  assign second_square_next = tap_next[FIRST_SQUARE+3] | tap_next[FIRST_SQUARE+6] | tap_next[FIRST_SQUARE+9];
+
+  for (genvar copy = 0; copy < KEEP_COPIES; copy++) begin : accumulate_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      second_square[copy] <= second_square_next;
+    end
+  end
+
+  for (genvar position = 0; position < MAGNITUDE_W; position++) begin : kept_square_bits
+    assign kept_magnitude[position] = second_square[position/KEEP_GROUP_W] & magnitude[position];
+  end
 
   always_ff @(posedge clk) begin
-    magnitude <= (second_square ? magnitude : '0) + square_sum_q + square_carry_q;
+    magnitude <= kept_magnitude + square_sum_q + square_carry_q;
   end
 
   // ==========================================================================

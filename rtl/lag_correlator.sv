@@ -60,6 +60,7 @@ module lag_correlator
   localparam int RING_DEPTH      = NUM_BEAMS;
   localparam int PRODUCT_TERM_W  = 2 * SAMPLE_W;
   localparam int UPDATE_W        = FAR_ENERGY_W;
+  localparam int HEAD_HALF_W     = UPDATE_W / 2;
   localparam int DIVISOR_W       = PRODUCT_W + 2;
   localparam int LOW_PRODUCT_W   = DIGIT_W * DIGIT_CYCLES;
   localparam int HIGH_PRODUCT_W  = ENERGY_W + 2 + 1;
@@ -68,13 +69,19 @@ module lag_correlator
   // ==========================================================================
   // Strobe delay line
   // ==========================================================================
+  // Wide selects and enables are registered copies taken from strobe_next,
+  // so they equal their strobe decode in every cycle but the one after a
+  // reset edge, when no hypothesis is in flight.
   logic [DIVISOR_HOLD:1] strobe;
+  logic [DIVISOR_HOLD:1] strobe_next;
+
+  assign strobe_next = {strobe[DIVISOR_HOLD-1:1], r_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       strobe <= '0;
     end else begin
-      strobe <= {strobe[DIVISOR_HOLD-1:1], r_valid};
+      strobe <= strobe_next;
     end
   end
 
@@ -88,7 +95,7 @@ module lag_correlator
   logic [4:0]            fill_count;
   logic                  capture_clk;
   logic [15:0]           sample [5];
-  logic                  fresh;
+  logic [1:0]            fresh;
   logic [BEAM_W-1:0]     captured_beam;
   logic [INDEX_W-1:0]    captured_index;
 
@@ -113,9 +120,16 @@ module lag_correlator
     sample[2]      <= r_x2;
     sample[3]      <= r_x3;
     sample[4]      <= r_x4;
-    fresh          <= ~fill_count[4];
     captured_beam  <= r_beam;
     captured_index <= r_index;
+  end
+
+  // One copy for each half of the head
+  for (genvar copy = 0; copy < 2; copy++) begin : fresh_copies
+    (* keep *)
+    always_ff @(posedge capture_clk) begin
+      fresh[copy] <= ~fill_count[4];
+    end
   end
 
   // ==========================================================================
@@ -126,15 +140,18 @@ module lag_correlator
   //   S_k imag  x0q xki + x1i x(k+1)q - x0i xkq - x1q x(k+1)i
   //   E         x0i x0i + x0q x0q - x1i x1i - x1q x1q
   //   F         x1i x1i + x1q x1q - x4i x4i - x4q x4q
-  logic [2:0]                  step;
-  logic [2:0]                  near_lag;
-  logic [2:0]                  far_lag;
-  logic signed [SAMPLE_W-1:0]  sample_i [5];
-  logic signed [SAMPLE_W-1:0]  sample_q [5];
-  logic signed [SAMPLE_W-1:0]  left [4];
-  logic signed [SAMPLE_W-1:0]  right [4];
-  logic signed [SAMPLE_W-1:0]  left_q [4];
-  logic signed [SAMPLE_W-1:0]  right_q [4];
+  // The operand selects have one step copy per product and side, which
+  // is a copy for every eight selected bits.
+  localparam int STEP_COPIES = 2;
+
+  logic [2:0]                       step_next;
+  logic [3:0][STEP_COPIES-1:0][2:0] step;
+  logic [4:0][SAMPLE_W-1:0]         sample_i;
+  logic [4:0][SAMPLE_W-1:0]         sample_q;
+  logic signed [SAMPLE_W-1:0]       left [4];
+  logic signed [SAMPLE_W-1:0]       right [4];
+  logic signed [SAMPLE_W-1:0]       left_q [4];
+  logic signed [SAMPLE_W-1:0]       right_q [4];
   logic signed [PRODUCT_TERM_W-1:0] product [4];
 
   for (genvar delay = 0; delay < 5; delay++) begin : sample_parts
@@ -142,61 +159,90 @@ module lag_correlator
     assign sample_q[delay] = sample[delay][7:0];
   end
 
-  assign step[0] = strobe[FIRST_STEP+1] | strobe[FIRST_STEP+3] | strobe[FIRST_STEP+5] | strobe[FIRST_STEP+7];
-  assign step[1] = strobe[FIRST_STEP+2] | strobe[FIRST_STEP+3] | strobe[FIRST_STEP+6] | strobe[FIRST_STEP+7];
-  assign step[2] = strobe[FIRST_STEP+4] | strobe[FIRST_STEP+5] | strobe[FIRST_STEP+6] | strobe[FIRST_STEP+7];
+  assign step_next[0] = strobe_next[FIRST_STEP+1] | strobe_next[FIRST_STEP+3]
+                      | strobe_next[FIRST_STEP+5] | strobe_next[FIRST_STEP+7];
+  assign step_next[1] = strobe_next[FIRST_STEP+2] | strobe_next[FIRST_STEP+3]
+                      | strobe_next[FIRST_STEP+6] | strobe_next[FIRST_STEP+7];
+  assign step_next[2] = strobe_next[FIRST_STEP+4] | strobe_next[FIRST_STEP+5]
+                      | strobe_next[FIRST_STEP+6] | strobe_next[FIRST_STEP+7];
 
-  assign near_lag = {1'b0, step[2:1]} + 3'd1;
-  assign far_lag  = {1'b0, step[2:1]} + 3'd2;
-
-  always_comb begin
-    case (step)
-      3'd0, 3'd2, 3'd4: begin
-        left[0]  = sample_i[0];
-        right[0] = sample_i[near_lag];
-        left[1]  = sample_q[0];
-        right[1] = sample_q[near_lag];
-        left[2]  = sample_i[1];
-        right[2] = sample_i[far_lag];
-        left[3]  = sample_q[1];
-        right[3] = sample_q[far_lag];
+  for (genvar term = 0; term < 4; term++) begin : step_copies
+    for (genvar side = 0; side < STEP_COPIES; side++) begin : sides
+      (* keep *)
+      always_ff @(posedge clk) begin
+        step[term][side] <= step_next;
       end
-      3'd1, 3'd3, 3'd5: begin
-        left[0]  = sample_q[0];
-        right[0] = sample_i[near_lag];
-        left[1]  = sample_i[1];
-        right[1] = sample_q[far_lag];
-        left[2]  = sample_i[0];
-        right[2] = sample_q[near_lag];
-        left[3]  = sample_q[1];
-        right[3] = sample_i[far_lag];
-      end
-      3'd6: begin
-        left[0]  = sample_i[0];
-        right[0] = sample_i[0];
-        left[1]  = sample_q[0];
-        right[1] = sample_q[0];
-        left[2]  = sample_i[1];
-        right[2] = sample_i[1];
-        left[3]  = sample_q[1];
-        right[3] = sample_q[1];
-      end
-      default: begin
-        left[0]  = sample_i[1];
-        right[0] = sample_i[1];
-        left[1]  = sample_q[1];
-        right[1] = sample_q[1];
-        left[2]  = sample_i[4];
-        right[2] = sample_i[4];
-        left[3]  = sample_q[4];
-        right[3] = sample_q[4];
-      end
-    endcase
+    end
   end
 
+  // Left (side 0) or right (side 1) operand of one product in one step
+  function automatic logic [SAMPLE_W-1:0] step_operand(input logic [2:0] step_value,
+                                                       input logic [4:0][SAMPLE_W-1:0] in_i,
+                                                       input logic [4:0][SAMPLE_W-1:0] in_q,
+                                                       input int term,
+                                                       input int side);
+    logic [2:0]                near_lag;
+    logic [2:0]                far_lag;
+    logic [3:0][SAMPLE_W-1:0]  left_value;
+    logic [3:0][SAMPLE_W-1:0]  right_value;
+    near_lag = {1'b0, step_value[2:1]} + 3'd1;
+    far_lag  = {1'b0, step_value[2:1]} + 3'd2;
+    case (step_value)
+      3'd0, 3'd2, 3'd4: begin
+        left_value[0]  = in_i[0];
+        right_value[0] = in_i[near_lag];
+        left_value[1]  = in_q[0];
+        right_value[1] = in_q[near_lag];
+        left_value[2]  = in_i[1];
+        right_value[2] = in_i[far_lag];
+        left_value[3]  = in_q[1];
+        right_value[3] = in_q[far_lag];
+      end
+      3'd1, 3'd3, 3'd5: begin
+        left_value[0]  = in_q[0];
+        right_value[0] = in_i[near_lag];
+        left_value[1]  = in_i[1];
+        right_value[1] = in_q[far_lag];
+        left_value[2]  = in_i[0];
+        right_value[2] = in_q[near_lag];
+        left_value[3]  = in_q[1];
+        right_value[3] = in_i[far_lag];
+      end
+      3'd6: begin
+        left_value[0]  = in_i[0];
+        right_value[0] = in_i[0];
+        left_value[1]  = in_q[0];
+        right_value[1] = in_q[0];
+        left_value[2]  = in_i[1];
+        right_value[2] = in_i[1];
+        left_value[3]  = in_q[1];
+        right_value[3] = in_q[1];
+      end
+      default: begin
+        left_value[0]  = in_i[1];
+        right_value[0] = in_i[1];
+        left_value[1]  = in_q[1];
+        right_value[1] = in_q[1];
+        left_value[2]  = in_i[4];
+        right_value[2] = in_i[4];
+        left_value[3]  = in_q[4];
+        right_value[3] = in_q[4];
+      end
+    endcase
+    return (side == 0) ? left_value[term] : right_value[term];
+  endfunction
+
+  for (genvar term = 0; term < 4; term++) begin : operand_select
+    assign left[term]  = step_operand(step[term][0], sample_i, sample_q, term, 0);
+    assign right[term] = step_operand(step[term][1], sample_i, sample_q, term, 1);
+  end
+
+  // Element by element, which Icarus needs for unpacked arrays
   always_ff @(posedge clk) begin
-    left_q  <= left;
-    right_q <= right;
+    for (int term = 0; term < 4; term++) begin
+      left_q[term]  <= left[term];
+      right_q[term] <= right[term];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -214,7 +260,8 @@ module lag_correlator
   // each stage loads the QN output of the flop before it with no inverter
   // (the library flops have no Q). The head, 15 shifts from the tail, holds
   // the complement of its sum.
-  logic [QUANTITIES-1:0]                             head_select;
+  logic [QUANTITIES-1:0]                             head_select_next;
+  logic [1:0][QUANTITIES-1:0]                        head_select;
   logic [QUANTITIES-1:0]                             update;
   logic [UPDATE_W-1:0]                               head;
   logic [UPDATE_W-1:0]                               head_q;
@@ -225,19 +272,36 @@ module lag_correlator
   logic [RING_DEPTH-1:0][FAR_ENERGY_W-1:0]           far_ring;
   logic [QUANTITIES-1:0]                             ring_clk;
 
-  assign head_select = strobe[FIRST_PRODUCT+QUANTITIES-1:FIRST_PRODUCT];
-  assign update      = strobe[FIRST_UPDATE+QUANTITIES-1:FIRST_UPDATE];
+  assign head_select_next = strobe_next[FIRST_PRODUCT+QUANTITIES-1:FIRST_PRODUCT];
+  assign update           = strobe[FIRST_UPDATE+QUANTITIES-1:FIRST_UPDATE];
 
-  always_comb begin
-    head = '0;
-    for (int quantity = 0; quantity < 2 * NUM_LAGS; quantity++) begin
-      head = head | ({UPDATE_W{head_select[quantity]}} & UPDATE_W'(signed'(~lag_head[quantity])));
+  // One select copy for each half of the head
+  for (genvar copy = 0; copy < 2; copy++) begin : head_select_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      head_select[copy] <= head_select_next;
     end
-    head = head | ({UPDATE_W{head_select[2*NUM_LAGS]}} & UPDATE_W'(~energy_ring[0]));
-    head = head | ({UPDATE_W{head_select[2*NUM_LAGS+1]}} & ~far_ring[0]);
-    if (fresh) begin
-      head = '0;
+  end
+
+  // Lag sums are sign-extended and E zero-extended to the head width
+  for (genvar position = 0; position < UPDATE_W; position++) begin : head_bits
+    localparam int HALF    = position / HEAD_HALF_W;
+    localparam int LAG_BIT = (position < LAG_W) ? position : LAG_W - 1;
+
+    logic [QUANTITIES-1:0] candidate;
+
+    for (genvar quantity = 0; quantity < 2 * NUM_LAGS; quantity++) begin : lag_bits
+      assign candidate[quantity] = ~lag_head[quantity][LAG_BIT];
     end
+
+    if (position < ENERGY_W) begin : energy_bit
+      assign candidate[2*NUM_LAGS] = ~energy_ring[0][position];
+    end else begin : energy_extension
+      assign candidate[2*NUM_LAGS] = 1'b0;
+    end
+
+    assign candidate[2*NUM_LAGS+1] = ~far_ring[0][position];
+    assign head[position]          = ~fresh[HALF] & |(head_select[HALF] & candidate);
   end
 
   always_ff @(posedge clk) begin
@@ -355,8 +419,24 @@ module lag_correlator
     digit_product <= DIGIT_PRODUCT_W'(three_energy) * DIGIT_PRODUCT_W'(digit);
   end
 
-  assign partial = (accumulate_phase[0] ? '0 : (HIGH_PRODUCT_W+DIGIT_W)'(product_high))
-                 + (HIGH_PRODUCT_W+DIGIT_W)'(digit_product);
+  // The first accumulation clears the high part; one clear copy per half
+  localparam int CLEAR_HALF_W = (HIGH_PRODUCT_W + 1) / 2;
+
+  logic [1:0]                    first_accumulate;
+  logic [HIGH_PRODUCT_W-1:0]     kept_high;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : accumulate_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      first_accumulate[copy] <= strobe_next[FIRST_DIGIT+1];
+    end
+  end
+
+  for (genvar position = 0; position < HIGH_PRODUCT_W; position++) begin : kept_high_bits
+    assign kept_high[position] = ~first_accumulate[position/CLEAR_HALF_W] & product_high[position];
+  end
+
+  assign partial = (HIGH_PRODUCT_W+DIGIT_W)'(kept_high) + (HIGH_PRODUCT_W+DIGIT_W)'(digit_product);
 
   clock_gate accumulate_gate (
     .clk       (clk),
@@ -627,6 +707,24 @@ module lag_correlator
   assign divider_start[0] = merge_valid & ~divider_turn;
   assign divider_start[1] = merge_valid & divider_turn;
 
+  // Registered copies of the starts for the remainder loads, from the
+  // valid and turn that the next cycle will hold
+  logic                 merge_valid_next;
+  logic                 turn_next;
+  logic [1:0][1:0]      start_copy;
+
+  assign merge_valid_next = rst_n & west_valid[RETURN_STAGES-1];
+  assign turn_next        = merge_valid ? ~divider_turn : divider_turn;
+
+  for (genvar unit = 0; unit < 2; unit++) begin : start_copies
+    for (genvar copy = 0; copy < 2; copy++) begin : halves
+      (* keep *)
+      always_ff @(posedge clk) begin
+        start_copy[unit][copy] <= merge_valid_next & (turn_next == 1'(unit));
+      end
+    end
+  end
+
   for (genvar unit = 0; unit < 2; unit++) begin : dividers
     metric_divider #(
       .DIVISOR_W (DIVISOR_W),
@@ -636,6 +734,7 @@ module lag_correlator
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .start          (divider_start[unit]),
+      .start_copy     (start_copy[unit]),
       .magnitude      (merged_magnitude),
       .divisor        (held_divisor),
       .tag_in         (held_tag),

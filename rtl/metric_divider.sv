@@ -12,6 +12,7 @@ module metric_divider
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   start,
+  input  logic [1:0]             start_copy,
   input  logic [MAGNITUDE_W-1:0] magnitude,
   input  logic [DIVISOR_W-1:0]   divisor,
   input  logic [TAG_W-1:0]       tag_in,
@@ -92,14 +93,22 @@ module metric_divider
     .gated_clk (step_clk)
   );
 
+  // start_copy holds registered copies of start, one per remainder half
+  localparam int HALF_W = (REMAINDER_W + 1) / 2;
+
+  logic [REMAINDER_W-1:0] loaded;
+  logic [REMAINDER_W-1:0] remainder_next;
+
+  assign loaded = REMAINDER_W'(magnitude[MAGNITUDE_W-1:1]);
+
+  for (genvar position = 0; position < REMAINDER_W; position++) begin : remainder_bits
+    assign remainder_next[position] = start_copy[position/HALF_W] ? loaded[position]
+                                    : fits                        ? difference[position]
+                                    :                               shifted[position];
+  end
+
   always_ff @(posedge step_clk) begin
-    if (start) begin
-      remainder <= REMAINDER_W'(magnitude[MAGNITUDE_W-1:1]);
-    end else if (fits) begin
-      remainder <= difference[REMAINDER_W-1:0];
-    end else begin
-      remainder <= shifted;
-    end
+    remainder <= remainder_next;
   end
 
   always_ff @(posedge step_clk) begin

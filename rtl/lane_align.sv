@@ -33,7 +33,7 @@ module lane_align
   localparam int COUNT_W = INDEX_W + LANE_W;
 
   localparam int ERROR_HOLD   = 4;
-  localparam int CARRY_STAGES = 1;
+  localparam int CARRY_STAGES = 2;
   localparam int ISSUE_CYCLE  = CARRY_STAGES + 1;
 
   typedef enum logic [1:0] {
@@ -163,8 +163,10 @@ module lane_align
   assign issue_cycle = (slot_cycle == SLOT_W'(ISSUE_CYCLE));
   assign issue       = (state == ALIGNED) && (state_next == ALIGNED) && issue_cycle;
 
+  // The counters follow the registered state, which keeps the lane status
+  // wires from the north edge off them; after a drop they run one cycle more.
   always_ff @(posedge clk) begin
-    if (state_next != ALIGNED || state != ALIGNED) begin
+    if (state != ALIGNED) begin
       slot_cycle <= '0;
       slot       <= '0;
     end else if (slot_cycle == SLOT_W'(SLOT_CYCLES - 1)) begin

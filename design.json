@@ -99,7 +99,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=restart +seed=2",
+      "+test=resets +seed=3",
+      "+test=apb +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=session2 +seed=6",
+      "+test=burst-beam5 +seed=7",
+      "+test=interferer +seed=8",
+      "+test=plateau +seed=9",
+      "+test=zero +seed=10",
+      "+test=fullscale +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

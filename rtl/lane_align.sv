@@ -33,8 +33,7 @@ module lane_align
   localparam int COUNT_W = INDEX_W + LANE_W;
 
   localparam int ERROR_HOLD   = 4;
-  localparam int CARRY_STAGES = 2;
-  localparam int ISSUE_CYCLE  = CARRY_STAGES + 1;
+  localparam int ISSUE_CYCLE  = 3;
 
   typedef enum logic [1:0] {
     SEARCH  = 2'd0,
@@ -186,14 +185,33 @@ module lane_align
   end
 
   // Carry to the centre
-  // Each receiver holds its word for a whole word period, so plain registers
-  // carry it across the die; every lane is issued after its word has arrived.
-  logic [NUM_LANES-1:0][32:0] carry_word [CARRY_STAGES];
+  // Each receiver holds its word for a whole word period. A carry register
+  // takes it next to its receiver, and a gated register passes it on only in
+  // its lane's issue slot, so the centre ORs four words and no slot select
+  // travels out to the lanes and back within one cycle.
+  logic [NUM_LANES-1:0][32:0] carry_word;
+  logic [NUM_LANES-1:0][32:0] gated_word;
+  logic [NUM_LANES-1:0]       lane_select;
+  logic [32:0]                issue_word;
 
   always_ff @(posedge clk) begin
-    carry_word[0] <= lane_word;
-    for (int stage = 1; stage < CARRY_STAGES; stage++) begin
-      carry_word[stage] <= carry_word[stage-1];
+    carry_word <= lane_word;
+  end
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_carry
+    always_ff @(posedge clk) begin
+      lane_select[lane] <= (slot == LANE_W'(lane)) && (slot_cycle == SLOT_W'(ISSUE_CYCLE - 2));
+    end
+
+    always_ff @(posedge clk) begin
+      gated_word[lane] <= lane_select[lane] ? carry_word[lane] : 33'd0;
+    end
+  end
+
+  always_comb begin
+    issue_word = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      issue_word = issue_word | gated_word[lane];
     end
   end
 
@@ -201,10 +219,6 @@ module lane_align
   // A control word is issued as a zero sample with smp_ctrl set. The sample
   // fields load in every issue cycle and only smp_valid waits for the state,
   // which keeps the lane status off their load enable.
-  logic [32:0] issue_word;
-
-  assign issue_word = carry_word[CARRY_STAGES-1][slot];
-
   always_ff @(posedge clk) begin
     if (issue_cycle) begin
       smp_data <= issue_word[32] ? 32'd0 : issue_word[31:0];

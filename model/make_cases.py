@@ -353,6 +353,10 @@ def case_plateau(num_columns):
     window_start, window_length = 1100, 96
     registers = default_registers(WINDOW_START=window_start, WINDOW_LENGTH=window_length)
     steps = [1, 1j, -1, -1j]
+
+    # Beams 6 and 14 (step -1, bin B/2) carry preambles of a few LSB, so 3EF
+    # is near 1e7 and a change of 2^14 in the magnitude moves rho.
+    weak, weak_beams = 2.0, (6, 14)
     planted = {}
     signals = []
     for beam in range(model.NUM_BEAMS):
@@ -360,7 +364,7 @@ def case_plateau(num_columns):
         if beam % 4 != 3:
             delay = int(rng.integers(0, window_length - prefix - 1))
             start = window_start + delay - (model.HISTORY - 1)
-            base = np.round(sequence(rng, 40.0))
+            base = np.round(sequence(rng, weak if beam in weak_beams else 40.0))
             plant(signal, start, preamble(base, 4, steps[beam % 4], prefix))
             planted[beam] = delay
         signals.append(signal)
@@ -378,6 +382,10 @@ def case_plateau(num_columns):
         require(np.all(plateau == plateau[0]), f"plateau: beam {beam} metric is not flat")
         require(hypotheses.rho[first - 1] < plateau[0], f"plateau: beam {beam} starts early")
         require(found[2] == planted[beam], f"plateau: beam {beam} delay {found[2]}, first point {planted[beam]}")
+    for beam in weak_beams:
+        found = peak_of(result, 0, beam)
+        denominator = 3 * found[4] * int(result[1][beam].far[window_start + found[2]])
+        require(4096 * (1 << 14) >= 4 * denominator, f"plateau: weak beam {beam} has 3EF = {denominator}")
     return case
 
 

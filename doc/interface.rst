@@ -459,8 +459,8 @@ ignore writes. Every register is reset by core_rst_n and by no other reset.
    * - 0x004
      - CONFIG
      - RO
-     - 0x0000_1808
-     - size of the combiner, at 8 columns
+     - 0x0000_1206
+     - size of the combiner, at 6 columns
    * - 0x008
      - STATUS
      - RO and W1C
@@ -524,13 +524,13 @@ specification, section Numerics, and the windows in section Search window.
      - [3:0]
      - num_columns
      - RO
-     - 8
+     - 6
      - combiner columns, 6 to 10
    * - CONFIG
      - [12:8]
      - num_bins
      - RO
-     - 24
+     - 18
      - Doppler bins, three per column
    * - STATUS
      - [0]
@@ -601,9 +601,8 @@ specification, section Numerics, and the windows in section Search window.
 
 Reading a register has no side effect. A write to STATUS clears each W1C bit
 that is written as 1 and leaves the others. A WINDOW_START of 0 or 1 is not
-allowed, because the first hypotheses of such a window can pass the peak
-tracker before the window is latched, and the report of that window is then
-not defined. CONFIG follows NUM_COLUMNS, which is 8 in the table above.
+allowed, and the report of such a window is not defined. CONFIG follows
+NUM_COLUMNS, which is 6 in the table above.
 
 6.3 When a write takes effect
 -----------------------------
@@ -742,5 +741,7 @@ testbench must accept either outcome.
 
 scan_en is 0 in functional mode. In shift mode it is 1, every clock gate is
 open, and the eight chains shift from scan_in to scan_out on the test clock.
+The budgets of every port in shift mode are given in the Ashtabula
+specification, section Ports.
 The chains are stitched after placement, as given in the specification, section
 Test and scan, so in the RTL scan_in is not read and scan_out is 0.

@@ -12,8 +12,9 @@ search window the block reports the peak delay and bin of every beam on a
 64-bit valid/ready port. Software sets it up over APB3.
 
 The block is built in ASAP7 at a core clock of 1105.92 MHz, as one flat level
-named ``ashtabula``, with about 50,000 cells, eight 256x128 SRAM macros and one
-128x64 SRAM macro. This document is the plan of the block and its
+named ``ashtabula``, with eight 256x128 SRAM macros and one 128x64 SRAM macro.
+The requirements give about 50,000 cells, and the synthesized size is given in
+section 1.1. This document is the plan of the block and its
 specification. What is seen at the ports and registers is given in full in the
 Ashtabula interface document. The numbers and rules that verification needs are
 stated here once, and the reference model in ``model/`` follows them bit for
@@ -40,31 +41,42 @@ of 9 core cycles.
                                                             |
                                                    combiner columns, west and east
 
-The units are listed in the following table with their planned sizes. The cell
-counts are estimates and are replaced by each synthesis.
+The units are listed in the following table with their sizes at
+NUM_COLUMNS = 6. The cell counts are taken from the flow's synthesis report
+(Yosys, hierarchical) of the current RTL.
 
-================================  ====================  ===============  ==============================================================  ======
+================================  ====================  ===============  ==============================================================  ===============
 Unit                              Module                Clock            Function                                                        Cells
-================================  ====================  ===============  ==============================================================  ======
-Lane receiver (x4)                lane_receiver         laneN_clk, core  marker detection, 16 x 33 elastic buffer, Gray pointers           900
-Lane alignment                    lane_align            core_clk         search handshake, release register, lockstep read, slots          500
-Doppler pre-compensation          doppler_precomp       core_clk         per-beam NCO, one complex rotator, requantization to 8 bits     6,000
-Repetition buffer                 repetition_buffer     core_clk         8 x sram_256x128, gather and read registers                     3,000
-Lag correlator                    lag_correlator        core_clk         lag and energy sums, threshold product, merge, rho              8,000
-Combiner column (x NUM_COLUMNS)   combiner_column       core_clk         3 bins x 3 lags per hypothesis, magnitude, best bin             7,000
-Peak tracker                      peak_tracker          core_clk         per-beam peak over the search window, report words                1,500
-Report queue                      report_queue          core_clk         sram_128x64, two prefetch registers, drop count                 1,000
-Register interface                apb_slave,            apb_clk, core    APB3 slave, request and acknowledge crossing, registers         2,500
-                                  register_file
-Shared cells                      reset_sync,           each             reset synchronizer, ICGx1 clock gate, two-flop synchronizer
-                                  reset_fanout,
+================================  ====================  ===============  ==============================================================  ===============
+Lane receiver (x4)                lane_receiver         laneN_clk, core  marker detection, 16 x 33 elastic buffer, Gray pointers,         1,736 each
+                                                                         aligned sample register
+Lane alignment                    lane_align            core_clk         search handshake, release register, lockstep read, slots        1,286
+Doppler pre-compensation          doppler_precomp       core_clk         per-beam NCO, one complex rotator, requantization to 8 bits     9,371
+Repetition buffer                 repetition_buffer     core_clk         8 x sram_256x128, gather and read registers                     5,067
+Lag correlator centre             lag_correlator        core_clk         lag and energy sums, broadcast, merge, pass decision            9,167
+Metric divider (x2)               metric_divider        core_clk         rho of the merged best bin                                      1,100 each
+Combiner column (x NUM_COLUMNS)   combiner_column       core_clk         3 bins x 3 lags per hypothesis, magnitude, best bin             about 8,500 each
+                                                                                                                                         (50,924 for 6)
+Peak tracker                      peak_tracker          core_clk         per-beam peak over the search window, report words              2,419
+Report queue                      report_queue          core_clk         sram_128x64, two prefetch registers, drop count                 758
+APB slave                         apb_slave             apb_clk          APB3 slave, request side of the register crossing               314
+Register file                     register_file         core_clk         acknowledge side of the crossing, registers                     1,083
+Shared cells                      reset_sync,           each             reset synchronizers and fanouts, 128 ICGx1 clock gates,         444
+                                  reset_fanout,                          two-flop synchronizers, SRAM wrappers, top-level cells
                                   clock_gate, sync_2ff
-================================  ====================  ===============  ==============================================================  ======
+Total                                                                                                                                    89,977
+================================  ====================  ===============  ==============================================================  ===============
 
-NUM_COLUMNS is held in the package ``ashtabula_pkg`` and may be 6 to 10. It is
-planned at 8 and set from the first synthesis to come nearest the required
-50,000 cells. Every module reads it from the package, and nothing else in the
-design or in this document changes with it except where B is named.
+NUM_COLUMNS is held in the package ``ashtabula_pkg`` and may be 6 to 10. The
+plan put it at 8 (its size is given in section 11.1) and set it from the first
+synthesis to the accepted count nearest the required 50,000 cells. The first synthesis,
+at 8 columns, gave 127,303 cells, because the columns and the centre are
+larger than planned. NUM_COLUMNS is therefore 6, the lowest accepted count,
+which gives B = 18 bins. The planned size is corrected to the figures above.
+The design is neither padded nor cut, and its total stays above the required
+50,000 cells, which remains an open item. Every module reads NUM_COLUMNS
+from the package, and nothing else in the design or in this document changes
+with it except where B is named.
 
 1.2 Rates
 ---------
@@ -122,7 +134,8 @@ APB3                apb_rst_n                                        in     asyn
 APB3                apb_paddr[11:0], apb_psel, apb_penable,          in     apb_clk     west end                     0 to 4.0 ns
                     apb_pwrite, apb_pwdata[31:0]
 APB3                apb_prdata[31:0], apb_pready, apb_pslverr        out    apb_clk     west end                     0 to 4.0 ns
-Test                scan_en, scan_in[7:0]                            in     scan_clk    west end                     shift mode only
+Test                scan_en                                          in     static      west end                     held at 0 in func, 1 in shift
+Test                scan_in[7:0]                                     in     scan_clk    west end                     shift mode only
 Test                scan_out[7:0]                                    out    scan_clk    west end                     shift mode only
 ==================  ===============================================  =====  ==========  ===========================  ===============================================
 
@@ -132,6 +145,12 @@ sample. Every input is driven by a BUFx4_ASAP7_75t_R and every output drives
 launches data and clock together. The other budgets count from the mean clock
 arrival at the block's registers, because the neighbours' clock trees match
 this block's insertion delay (section 11.3).
+
+In ``shift`` mode every data port (scan_in, scan_out, laneN_data, laneN_ctrl,
+frame_pulse, rpt_data, rpt_valid, rpt_ready and every apb_p port) has an input
+and output budget of 0 to 2.0 ns against scan_clk, counted from the mean clock
+arrival. scan_en and the six reset ports are static during shift. The sign-off
+configuration holds the ports to these budgets.
 
 
 4. Registers
@@ -180,9 +199,11 @@ path as a zero sample.
 
 After the release, the core reads one word from all four elastic buffers
 together every 36 core cycles. The first read is in the release cycle and has
-k = 0. Lane N's word is issued in sample slot N of the word period, 9N cycles
-after the aligned sample register loads, so the beams follow each other in the
-order of the following table, which repeats every 144 cycles.
+k = 0. The aligned sample register of each lane receiver loads that lane's
+word at the end of the read cycle, and two carry stages bring the four words to
+the centre. Lane N's word is issued in sample slot N of the word period,
+9N + 3 cycles after the aligned sample registers load, so the beams follow each
+other in the order of the following table, which repeats every 144 cycles.
 
 =========================  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 Strobe in the period        0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15
@@ -196,8 +217,22 @@ and its 24-bit sample index n, which counts sample periods from the release and
 wraps at 2^24. Between units the stream is a one-cycle strobe, exactly one every
 9 cycles while aligned and none otherwise. Every unit has a fixed latency, so
 each hypothesis reaches the peak tracker a fixed number of cycles after its
-sample left the aligned register, and that number is the same after every
-release.
+lockstep read, and that number is the same after every release. The stream
+latency is given in the following table, in core cycles after the read cycle
+(cycle 0) of lane N's word, at NUM_COLUMNS = 6.
+
+=============================  ==========================  ===========
+Strobe                         Unit latency                Cycle
+=============================  ==========================  ===========
+aligned sample registers       loaded at the end of        1
+hold the word                  cycle 0
+smp_valid                      issue in slot N             9N + 4
+x_valid                        14                          9N + 18
+r_valid                        4                           9N + 22
+p_valid                        43 + WEST_COLUMNS = 46      9N + 68
+report written                 3                           9N + 71
+rpt_valid, empty queue         3                           9N + 74
+=============================  ==========================  ===========
 
 Per-beam state (phases, frequency words, sums, peaks) lives in circular
 16-stage registers that advance once per strobe. The head stage always belongs
@@ -312,9 +347,12 @@ M               51 bits          about 6.1 x 10^14                 2^51
 6.4 Threshold product
 ---------------------
 
-Once per hypothesis the centre forms TEF = (3 T E F) >> 12, where T is
-THRESHOLD[11:0], and broadcasts it with the lag sums. A bin passes when its
-magnitude exceeds TEF, which is the same as rho > T / 4096 up to the floor.
+The threshold product is TEF = (3 T E F) >> 12, where T is THRESHOLD[11:0].
+A bin passes when its magnitude exceeds TEF, which is the same as
+rho > T / 4096 up to the floor. The product is not formed in the RTL. The
+centre keeps E and F, broadcasts only the lag sums, and decides the pass of the
+merged best bin after the division of section 6.6 as 4096 M > T x 3 E F, which
+gives the same result for every integer M.
 
 6.5 Combiner
 ------------
@@ -338,7 +376,7 @@ The column rotates and sums exactly, then drops 10 bits:
 
 A preamble that drifts by a phase of 2 pi b / B per repetition after the
 pre-compensation peaks in bin b. One bin is 1/(256 B) cycles per sample, which
-is 1,250 Hz at B = 24. The twiddles for any B are produced by the model's
+is 1,667 Hz at B = 18. The twiddles for any B are produced by the model's
 twiddle generator, which also writes them into the RTL package of twiddles.
 
 Within a hypothesis every bin shares E and F, so bins are ranked by M_b. The
@@ -411,7 +449,10 @@ p-th pulse after the releasing one.
 With ws = (window_base + WINDOW_START) mod 2^24, a hypothesis of sample index n
 lies in the window when d = (n - ws) mod 2^24 < WINDOW_LENGTH. d is the delay
 reported for it. WINDOW_START must be at least 2, so that no hypothesis of a
-new window has reached the peak tracker before its latch. WINDOW_LENGTH = 0
+new window has reached the peak tracker before its latch. The read of index
+window_base comes no earlier than the latch cycle, so the first hypothesis of
+the window reaches the peak tracker at least 2 x 144 + 68 = 356 core cycles
+after the latch (section 5.2). WINDOW_LENGTH = 0
 means no window and no report. A window that is still open at the next latch
 closes without a report, so WINDOW_START + WINDOW_LENGTH is kept below the
 pulse interval, with a few sample periods to spare for the pipeline.
@@ -469,8 +510,9 @@ longer than 65,536 samples gives delays that use bit 16 of the field.
 7.4 Report queue
 ----------------
 
-Reports wait in a 128-entry single-port macro followed by two prefetch
-registers, which drive rpt_data and rpt_valid. A write has priority over a read
+Reports wait in a single-port 128x64 macro followed by two prefetch
+registers, which drive rpt_data and rpt_valid. The queue holds 128 reports in
+all, counting the two prefetch registers. A write has priority over a read
 of the macro in one cycle. A report that arrives while the queue is full is
 dropped, which sets STATUS.report_dropped and increments DROP_COUNT (16 bits,
 saturating). At most one report is written per 9-cycle slot, and a window's
@@ -768,24 +810,23 @@ deep, because the lane latency budget of section 8.4 has no room for a third.
 11.1 Outline
 ------------
 
-The outline follows from the cell area and the 11,597 um2 of macros at the
-required starting utilization of 54%, with a 4:1 aspect ratio. The macro area
-is eight 256x128 macros of 16.72 by 84 um (11,236 um2) and one 128x64 macro of
-16.72 by 21.6 um (361 um2). The resulting sizes are given in the following
-table. The first synthesis, with NUM_COLUMNS set, replaces the cell area, and
-one combiner column is synthesized and placed alone first to size the end
-regions.
+The outline follows from the synthesized cell area and the 11,597 um2 of
+macros at the required starting utilization of 54%, with a 4:1 aspect ratio.
+The macro area is eight 256x128 macros of 16.72 by 84 um (11,236 um2) and one
+128x64 macro of 16.72 by 21.6 um (361 um2). The sizes are given in the
+following table. The flow derives the built outline from the synthesized
+netlist, and its core is snapped to the placement rows.
 
-=======================  ===========  ===========  =============  ================
-Case                     Cells        Cell area    Core area      Core outline
-=======================  ===========  ===========  =============  ================
-Plan at NUM_COLUMNS = 8  66,000       10,000 um2   39,994 um2     400 by 100 um
-Required size            50,000       7,580 um2    35,510 um2     377 by 94 um
-=======================  ===========  ===========  =============  ================
+==========================  ===========  ===========  =============  ==================
+Case                        Cells        Cell area    Core area      Core outline
+==========================  ===========  ===========  =============  ==================
+Plan at NUM_COLUMNS = 8     66,000       10,000 um2   39,994 um2     400 by 100 um
+Required size               50,000       7,580 um2    35,510 um2     377 by 94 um
+Built at NUM_COLUMNS = 6    89,977       13,237 um2   45,839 um2     428.8 by 106.9 um
+==========================  ===========  ===========  =============  ==================
 
 Core area is (cell area + 11,597) / 0.54, the width is 2 sqrt(area) and the
-height is a quarter of the width. The macros take 29% of the core at the plan's
-size.
+height is a quarter of the width. The macros take 25% of the built core.
 
 11.2 Regions
 ------------
@@ -796,26 +837,28 @@ holds group 1 east of it. In each bank the macros stand in pairs with their pin
 edges facing, and the channel between a pair holds its read registers, write
 drivers, clock gates, control and the hold buffers that the macros' 50 ps hold
 needs. Rotated macros are not used, because their M4 pins and power straps
-would run against the preferred direction. The regions are given in the
-following table, west to east, for the 400 um plan.
+would run against the preferred direction. Each channel is sized from the
+macros' pin count for half occupancy, and the banks are centred at 27% and 73%
+of the core width. The regions are given in the following table, west to east,
+for the built core of 428.8 um.
 
-==========  =========  ========  ============================================================================================
-Region      Share      Width     Contents
-==========  =========  ========  ============================================================================================
-West end    15%        60 um     APB slave and crossing, register file, lane 0 receiver at the north, west combiner columns
-Bank A      24%        96 um     four 256x128 macros (66.9 um) and two channels of 14.6 um, lane 1 receiver in the north band
-Centre      22%        88 um     release, pre-compensation, lag correlator, merge, normalization, peak tracker, report queue
-                                 with its 128x64 macro at the south edge
-Bank B      24%        96 um     four 256x128 macros and two channels, lane 2 receiver in the north band
-East end    15%        60 um     lane 3 receiver at the north, east combiner columns
-==========  =========  ========  ============================================================================================
+==========  =========  =========  =============================================================================================
+Region      Share      Width      Contents
+==========  =========  =========  =============================================================================================
+West end    17.4%      74.7 um    APB slave and crossing, register file, lane 0 receiver at the north, west combiner columns
+Bank A      19.2%      82.2 um    four 256x128 macros (66.9 um), two channels of 6.6 um and 2.0 um between the pairs,
+                                  lane 1 receiver in the north band
+Centre      26.8%      115.1 um   release, pre-compensation, lag correlator, merge, normalization, peak tracker, report queue
+                                  with its 128x64 macro at the south edge
+Bank B      19.2%      82.2 um    four 256x128 macros and two channels, lane 2 receiver in the north band
+East end    17.4%      74.7 um    lane 3 receiver at the north, east combiner columns
+==========  =========  =========  =============================================================================================
 
-The north band is the 16 um (10 um at 94 um height) above the banks. It holds
-the receivers of lanes 1 and 2 and carries the lane words to the centre. The
-lag sums and the threshold product are broadcast from the centre outward, one
-register stage per column, and each side's best bin returns to the centre over
-a fixed number of register stages. The broadcast and the return cross the
-banks with a register on each side.
+The north band is the 22.9 um above the banks. It holds the receivers of
+lanes 1 and 2 and carries the lane words to the centre. The lag sums are
+broadcast from the centre outward, one register stage per column, and each
+side's best bin returns to the centre over a fixed number of register stages.
+The broadcast and the return cross the banks with a register on each side.
 
 11.3 Clock trees
 ----------------

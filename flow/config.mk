@@ -109,11 +109,27 @@ export SETUP_SLACK_MARGIN = 0
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# Clock wire estimate on M5, SRAM clock pins off the tree while it is built
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
+
+# Strong LVT clock buffers only, so that SLVT is left to the data paths. With
+# x4 and x8 in the list as well, the tree came out 50 ps deeper and 25 ps
+# wider at the slow corner.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
 # Timing repair waits for the constraints on the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
+# ----------------------------------------------------------------------------
+# Signals on M2 to M7 (set with the corners above), M8 and M9 carry only the
+# grid. ASAP7 has no antenna rules, so each repair finds nothing to mend.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Final
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/pre_final_report.tcl

@@ -56,9 +56,13 @@ $(flow_stamps)/place: flow-inputs
 	$(call flow_stamp,$(flow_dir)/scan/stitch_chains.tcl,Clock tree)
 
 $(flow_stamps)/cts: flow-inputs
-	$(call flow_stamp,$(flow_dir)/post_cts.tcl,Routing)
+	$(call flow_stamp,$(flow_dir)/pre_cts.tcl $(flow_dir)/post_cts.tcl \
+	    $(flow_dir)/join_sram_clocks.tcl $(flow_dir)/balance_gated_branches.tcl,Routing)
 
 $(flow_stamps)/route: flow-inputs
+	$(call flow_stamp,$(FLOW_HOME)/platforms/asap7/fastroute.tcl,Final)
+
+$(flow_stamps)/final: flow-inputs
 	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl,)
 
 # ----------------------------------------------------------------------------
@@ -92,8 +96,9 @@ $(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(flow_stamps)/cts
 $(flow_results)/5_route.odb: $(flow_results)/4_cts.odb $(flow_stamps)/route
 	$(flow_orfs) do-route
 
-$(flow_results)/6_final.odb: $(flow_results)/5_route.odb
-	$(flow_orfs) do-finish gds
+# Fill, the final report with its 6_final.odb, then the GDS from its DEF
+$(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
+	$(flow_orfs) do-finish do-gds
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,16 +1,98 @@
 # ============================================================================
-# post_cts.tcl - port budgets on the built tree, then timing repair
+# post_cts.tcl - SRAM clocks, root padding, then timing repair
 # ============================================================================
-#
-# The port budgets count from the mean clock arrival at the registers, which
-# exists only once the tree is built. The constraints are read again here,
-# between the tree and the timing repair.
 
+# SRAM clock gates back on the register tree
+source $::env(PROJECT_ROOT)/flow/join_sram_clocks.tcl
+
+# ----------------------------------------------------------------------------
+# Arrivals on the built tree
+# ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-read_sdc $::env(ASHTABULA_SDC)
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
 
+# Hooks are sourced inside a procedure, so the procedures below read these
+# as globals
+set ::insertion_target 350.0
+set ::padding_cell     BUFx4_ASAP7_75t_L
+
+# Gated branches first, since they move the mean
+source $::env(PROJECT_ROOT)/flow/balance_gated_branches.tcl
+
+# ----------------------------------------------------------------------------
+# Root padding
+# ----------------------------------------------------------------------------
+# The neighbours' trees and the port budgets assume 350 ps of insertion, so
+# each balanced tree is padded at its root with buffers between the clock
+# port and the tree's first buffer until its mean arrival at the slow corner
+# comes within half a buffer of the target. The tree itself stays as built.
+
+# Slow-corner arrival at one pin, in ps
+proc slow_arrival {clock pin_name} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise]
+    return [expr {[dict get $arrival $clock slow] * 1e12}]
+}
+
+# One buffer right behind the clock port, placed beside the loads it takes
+proc insert_root_buffer {clock index} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $clock] getNet]
+    lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::padding_cell -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+        -buffer_name ${clock}_root_pad_$index -net_name ${clock}_root_pad_$index
+}
+
+# Every buffer delays all sinks alike, so the mean follows the arrival at
+# the tree's first buffer, which is cheap to read after each insertion
+foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
+    set built [mean_clock_arrival $clock slow]
+    set port_net [[$block findBTerm $clock] getNet]
+    set tree_input [lindex [$port_net getITerms] 0]
+    set tree_pin [$tree_input getName /]
+    set base [slow_arrival $clock $tree_pin]
+    set predicted $built
+    set step 25.0
+    set count 0
+    while {$::insertion_target - $predicted > $step / 2.0 && $count < 30} {
+        insert_root_buffer $clock $count
+        incr count
+        set previous $predicted
+        set predicted [expr {$built + [slow_arrival $clock $tree_pin] - $base}]
+        set step [expr {$predicted - $previous}]
+    }
+    set mean [mean_clock_arrival $clock slow]
+    puts [format "Root padding %-10s built %6.1f ps, %2d buffers, mean %6.1f ps at the slow corner" \
+        $clock $built $count $mean]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built. SDC_FILE is unset by this stage, so the
+# path comes in ASHTABULA_SDC.
+read_sdc $::env(ASHTABULA_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing_helper
 
 detailed_placement
 check_placement -verbose
+
+estimate_parasitics -placement
+puts "Slack after repair, worst of both corners"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1

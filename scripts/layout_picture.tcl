@@ -1,20 +1,28 @@
 # ============================================================================
-# layout_picture.tcl - picture of a placed or routed database
+# layout_picture.tcl - instance boxes of a database for the layout picture
 # ============================================================================
 
 read_db $::env(PICTURE_DB)
+set block [ord::get_db_block]
+set out [open $::env(PICTURE_BOXES) w]
 
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
+# Core outline first, then one line per instance with its unit
+set core [$block getCoreArea]
+puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 
-# One highlight group for each unit, so that the regions can be read
-set group 0
-foreach pattern {correlator/columns* correlator/* precompensation/* repetition/* g_lane* alignment/* peaks/* registers/*} {
-  select -type Inst -name $pattern -highlight $group
-  incr group
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" && ![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [string map {\\ ""} [$inst getName]]
+  set unit [lindex [split $name /] 0]
+  if {[$master isBlock]} {
+    set unit macro
+  } elseif {$unit eq "correlator" && [string match */columns* $name]} {
+    set unit columns
+  }
+  puts $out "$unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
-
-save_image -width 2400 $::env(PICTURE_PNG)
+close $out

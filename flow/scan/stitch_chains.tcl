@@ -201,6 +201,34 @@ set chains $fixed_chains
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 
 # The output net of a flop, made if the flop had none
+# Removes a net that feeds nothing, its driver, and so back to the tie cell
+proc remove_unloaded_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set next "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 proc output_net {flop} {
     set iterm [$flop findITerm QN]
     set net [$iterm getNet]
@@ -244,21 +272,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous $flop
     }
 
-    # scan_out is tied low in the RTL until this point
+    # scan_out is tied low in the RTL until this point, through an output
+    # buffer; the tie and the buffer go, or the port net keeps a second driver
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$scan_out getNet]
     $scan_out disconnect
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-        foreach iterm [$tie_net getITerms] {
-            set tie [$iterm getInst]
-            if {[string match TIELO* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-                odb::dbInst_destroy $tie
-            }
-        }
-        if {[llength [$tie_net getITerms]] == 0} {
-            odb::dbNet_destroy $tie_net
-        }
-    }
+    remove_unloaded_drivers $tie_net
     $scan_out connect [output_net $previous]
 }
 

@@ -11,14 +11,17 @@ with 5% derates, the 27 ps core uncertainty and placement parasitics; hold is
 read at the fast corner. Each run was made by ``make place-check`` on the
 commit named, unless the record says otherwise.
 
-====  ========  =================  ============  =========  ==========  =======  ========  =====  =================
-Run   Commit    Stage reached      WNS (ps)      TNS (ps)   Hold (ps)   Overflow DRC       Cells  Cell area (um2)
-====  ========  =================  ============  =========  ==========  =======  ========  =====  =================
-1     06a2ef2   synthesis          n/a           n/a        n/a         n/a      n/a       127,303 17,231
-2     33cab83   global placement   -469.3        -53,380.7  +13.2       0        n/a       93,943  12,853
-3     bc24bd5   global placement   -62.6         -810.1     +7.5        n/a      n/a       89,977  13,237
-4     cdb2fef   global placement   -295.0        -4,457.5   +9.9        n/a      n/a       89,977  13,237
-====  ========  =================  ============  =========  ==========  =======  ========  =====  =================
+===  =======  ================  ========  =========  =========  ========  ===  =======  ===============
+Run  Commit   Stage reached     WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Cells    Cell area (um2)
+===  =======  ================  ========  =========  =========  ========  ===  =======  ===============
+1    06a2ef2  synthesis         n/a       n/a        n/a        n/a       n/a  127,303  17,231
+2    33cab83  global placement  -469.3    -53,380.7  +13.2      0         n/a  93,943   13,097
+3    bc24bd5  global placement  -62.6     -810.1     +7.5       n/a       n/a  89,977   13,237
+4    cdb2fef  global placement  -295.0    -4,457.5   +9.9       n/a       n/a  89,977   13,237
+5    4f1ccd1  global placement  -6.6      -12.7      +9.8       n/a       n/a  89,977   13,237
+6    4f1ccd1  clock tree        -0.3      n/a        -68.9      n/a       n/a  89,977   13,237
+7    61f6652  global placement  -7.8      -14.4      +9.8       n/a       n/a  89,977   13,237
+===  =======  ================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
 swap and the taps. Overflow is the global router's, where it was run on the
@@ -27,9 +30,17 @@ placed database; DRC is counted only after detailed routing.
 2. Records
 ==========
 
-.. toctree::
+Each run that decided something has a record of its own, listed in the
+following table.
 
-   run01_first_synthesis
-   run02_first_placement
-   run03_registered_copies
-   run04_carry_stages
+===  ============================
+Run  Record
+===  ============================
+1    run01_first_synthesis.rst
+2    run02_first_placement.rst
+3    run03_registered_copies.rst
+4    run04_carry_stages.rst
+5    run05_gated_words.rst
+6    run06_clock_tree_trial.rst
+7    run05_gated_words.rst
+===  ============================

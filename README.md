@@ -11,14 +11,16 @@ port. It is one flat block in ASAP7 at a 1105.92 MHz core clock.
 
 ![Placed block](doc/pictures/placed.png)
 
-The block is not signed off. Figures below are from commit 4f1ccd1 (run 5)
-unless the row says otherwise.
+The block is not signed off. Figures below are from commit 61f6652 (run 7, the
+run 5 block with the scan stitching fix) unless the row says otherwise.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 1105.92 MHz (0.9042 ns) | placed WNS -6.6 ps, TNS -12.7 ps at SS, func | run 5, `make place-check` |
-| Placed worst slack | no worse than -45 ps | -6.6 ps | run 5 |
-| Hold at placement | positive | +9.8 ps | run 5 |
+| Core clock | 1105.92 MHz (0.9042 ns) | placed WNS -7.8 ps, TNS -14.4 ps at SS, func | run 7, `make place-check` |
+| Placed worst slack | no worse than -45 ps | -7.8 ps | run 7 |
+| Hold at placement | positive | +9.8 ps | run 7 |
+| Clock tree (trial) | core 335-365 ps mean | 376.8 ps; setup -0.3 ps, hold -68.9 ps after repair | run 6 |
+| Scan chains | 8, within 10% | 8 chains of 2,211 to 2,212 flops shift every bit | run 7, `make scan-shift` |
 | Cells | about 50,000 | 89,977 synthesized (91,708 placed, taps aside) | run 5 synthesis; open |
 | NUM_COLUMNS | 6 to 10, nearest 50,000 cells | 6 (18 bins) | run 1 |
 | Starting utilization | 54% | 54.1% (58.2% after scan swap, taps and placement) | run 5 |
@@ -26,7 +28,7 @@ unless the row says otherwise.
 | Delay hypothesis rate | one every 9 core cycles | 9.000 | bench workload |
 | Lane latency | at most 70.53 ns | 66.3 ns | bench restart |
 | Frame-to-sample spread | 0 cycles | 0 | bench restart |
-| Clock insertion and skew | 335-365 ps, 80 ps window | not yet measured on a routed block | open |
+| Clock insertion and skew | 335-365 ps, 80 ps window | not yet measured on a routed block (see the trial tree) | open |
 | Gray-bus bounds | 600 ps, 250 ps skew | not yet measured on extracted parasitics | open |
 | Static IR drop | 2% per rail | not yet run | open |
 

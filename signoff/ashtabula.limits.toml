@@ -94,3 +94,9 @@ max    = 70.53
 [[goal]]
 figure = "bench_max_frame_latency_spread_cycles"
 max    = 0
+
+# Outline frozen at RTL freeze: die 432.989 x 111.247 um from the starting
+# utilization of 54% at an aspect ratio of 4:1
+[[goal]]
+figure = "die_area_um2"
+max    = 48170

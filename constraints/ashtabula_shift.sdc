@@ -22,6 +22,17 @@ set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# What moves while shifting
+# ----------------------------------------------------------------------------
+# The tester holds scan_en high, every reset released and every functional
+# input still, and pulses the test clock. Data moves only from scan_in,
+# through every chain hop (QN to SI, and through the lockup latches between
+# trees) and out of scan_out, and all of these are timed here without any
+# exception. The held inputs and outputs keep a budget against the test
+# clock too. They carry no data while shifting, but the timer reads the scan
+# flops' checks on D whatever SE is, so no exception is set on them either.
+
+# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -136,10 +136,13 @@ export HOLD_SLACK_MARGIN      = 5
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 
 # Hold in scan shift is repaired in a session of its own after the tree
-# stage (flow/shift_hold.tcl). The margin covers the lane inputs' drift from
-# estimated to extracted wires.
+# stage (flow/shift_hold.tcl). With the chains ordered by leaf, 6,153 hops
+# had 10 to 15 ps of hold slack on the placement estimate, so the margin of
+# run 10 (15 ps) would buffer them all. The inputs get their own margin,
+# the 35 ps that run 10's lane inputs drifted by to the extracted wires.
 export ASHTABULA_SHIFT_SDC     = $(PROJECT_ROOT)/constraints/ashtabula_shift.sdc
-export SHIFT_HOLD_SLACK_MARGIN = 15
+export SHIFT_HOLD_SLACK_MARGIN = 5
+export SHIFT_HOLD_INPUT_MARGIN = 35
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -155,10 +158,29 @@ export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export ROUTE_HOLD_SLACK_MARGIN = 10
 export ROUTE_HOLD_MAX_PASSES   = 20
 
+# Shift hold again on global-route wires, in its own session
+export ROUTE_SHIFT_HOLD_SLACK_MARGIN = 10
+export ROUTE_SHIFT_HOLD_INPUT_MARGIN = 15
+
+# Slew repair after global routing also buffers any net longer than this.
+# In run 10 a read register (SDFHx1) drove 76 um across a macro bank and
+# read 0.3304 ns of slew at the slow corner against 0.32 ns.
+export ROUTE_MAX_WIRE_LENGTH   = 60
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/pre_final_report.tcl
+
+# Hold ECO on the routed block (flow/eco), one mode and corner a session,
+# each corner with its own libraries
+export ECO_CORNERS           = FF TT SS
+export ECO_LIBS_SS           = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ECO_LIBS_TT           = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ECO_LIBS_FF           = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ECO_HOLD_SLACK_MARGIN = 3
+export ECO_DELAY_CELL        = BUFx2_ASAP7_75t_R
+export ECO_ROUNDS            = 4
 
 # The kit ships no layout of the fakeram macros, so their cells in the GDS
 # stay empty

@@ -58,14 +58,16 @@ $(flow_stamps)/place: flow-inputs
 $(flow_stamps)/cts: flow-inputs
 	$(call flow_stamp,$(flow_dir)/pre_cts.tcl $(flow_dir)/post_cts.tcl \
 	    $(flow_dir)/join_sram_clocks.tcl $(flow_dir)/split_long_leaves.tcl \
+	    $(flow_dir)/scan/order_by_leaf.tcl \
 	    $(flow_dir)/balance_gated_branches.tcl $(flow_dir)/shift_hold.tcl \
 	    $(flow_root)/constraints/ashtabula_shift.sdc,Routing)
 
 $(flow_stamps)/route: flow-inputs
-	$(call flow_stamp,$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(flow_dir)/pre_global_route.tcl,Final)
+	$(call flow_stamp,$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(flow_dir)/pre_global_route.tcl \
+	    $(flow_dir)/shift_hold.tcl $(flow_root)/constraints/ashtabula_shift.sdc,Final)
 
 $(flow_stamps)/final: flow-inputs
-	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl,)
+	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl $(flow_dir)/eco/eco_hold.tcl,)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -95,15 +97,36 @@ $(flow_results)/3_place.odb: $(flow_results)/2_floorplan.odb $(flow_stamps)/plac
 # The tree stage, then hold repair in shift on its database
 $(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(flow_stamps)/cts
 	$(flow_orfs) do-cts
-	$(call flow_run,$(flow_dir)/shift_hold.tcl,4_2_cts_shift) || { rm -f $@; exit 1; }
+	SHIFT_HOLD_STAGE=cts SHIFT_HOLD_INPUT=4_1_cts SHIFT_HOLD_OUTPUT=4_2_cts_shift \
+	    $(call flow_run,$(flow_dir)/shift_hold.tcl,4_2_cts_shift) || { rm -f $@; exit 1; }
 	cp $(flow_results)/4_2_cts_shift.odb $@
 
+# Global routing, hold repair in shift on its wires, then detailed routing
 $(flow_results)/5_route.odb: $(flow_results)/4_cts.odb $(flow_stamps)/route
-	$(flow_orfs) do-route
+	$(flow_orfs) do-5_1_grt
+	SHIFT_HOLD_STAGE=route SHIFT_HOLD_INPUT=5_1_grt SHIFT_HOLD_OUTPUT=5_1_1_grt_shift \
+	    $(call flow_run,$(flow_dir)/shift_hold.tcl,5_1_1_grt_shift) || { rm -f $@; exit 1; }
+	cp $(flow_results)/5_1_1_grt_shift.odb $(flow_results)/5_1_grt.odb
+	$(flow_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Fill, the final report with its 6_final.odb, then the GDS from its DEF
+# Fill, the final report with its 6_final.odb and the GDS from its DEF.
+# Then the hold ECO: sign-off's slacks on that block, delay buffers and an
+# incremental route on 6_1_fill.odb (the block before the ECO is kept as
+# 6_1_0_pre_eco.odb, the ECO's database is 6_2_eco.odb), and the final
+# report and GDS again.
+flow_eco_slacks := $(flow_work)/eco/signoff
+
 $(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
 	$(flow_orfs) do-finish do-gds
+	rm -rf $(flow_eco_slacks)
+	cd $(flow_root) && $(or $(SIGNOFF),signoff) run signoff/ashtabula.toml --only slack \
+	    --out $(flow_eco_slacks) -j $(or $(THREADS),8) > $(flow_work)/eco_slack.log 2>&1 || \
+	    grep -q -E '^SIGNOFF (FAIL|OPEN|PARTIAL)' $(flow_work)/eco_slack.log
+	cp $(flow_results)/6_1_fill.odb $(flow_results)/6_1_0_pre_eco.odb
+	ECO_SLACK_DIR=$(flow_eco_slacks) ECO_INPUT=6_1_0_pre_eco ECO_OUTPUT=6_2_eco \
+	    $(call flow_run,$(flow_dir)/eco/eco_hold.tcl,6_2_eco) || { rm -f $@; exit 1; }
+	cp $(flow_results)/6_2_eco.odb $(flow_results)/6_1_fill.odb
+	$(flow_orfs) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -131,3 +154,14 @@ floorplan-check-demo: $(flow_results)/3_place.odb
 	        echo "floorplan check refused the $$demo demo, as it must"; \
 	    fi; \
 	done
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+HOLD_BUFFERS_DB ?= $(flow_results)/6_final.odb
+
+.PHONY: hold-buffers
+
+# Hold buffers of the routed block by what they feed
+hold-buffers:
+	HOLD_BUFFERS_DB=$(HOLD_BUFFERS_DB) openroad -no_init -exit $(flow_root)/scripts/hold_buffers.tcl

@@ -47,8 +47,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # The macros' supply pins are M4 stripes across their width, joined by M5
 # straps over each macro
+# No halo above the macros: with 1.0 um the core M5 straps began 0.5 um
+# above the first row over each bank, so that row's rails had supply stacks
+# only at the channels, up to 41 um apart, and run 10's worst VDD drop sat
+# halfway between two of them.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64} \
-    -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+    -voltage_domains CORE -halo {1.0 1.0 1.0 0.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -21,17 +21,21 @@ source $::env(PROJECT_ROOT)/flow/split_long_leaves.tcl
 # as globals.
 #
 # Root padding targets on the placement estimate: 350 ps plus the amount by
-# which run 8's estimate of each tree's mean exceeded its extracted figure.
-# The APB tree had no extracted figure and takes the lanes' median.
+# which run 10's estimate of each tree's mean exceeded its extracted figure
+# (core 28.0, lanes 4.3, 16.1, 15.3 and 6.0, APB 6.7 ps).
 set ::padding_target {
-    core_clk  385.0
+    core_clk  378.0
     lane0_clk 354.0
-    lane1_clk 373.0
-    lane2_clk 373.0
-    lane3_clk 362.0
-    apb_clk   368.0
+    lane1_clk 366.0
+    lane2_clk 365.0
+    lane3_clk 356.0
+    apb_clk   357.0
 }
 set ::padding_cell BUFx4_ASAP7_75t_L
+
+# Sizes tried on the last padding buffer, for a step finer than one buffer
+set ::padding_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                     BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 
 # Gated branches first, since they move the mean
 source $::env(PROJECT_ROOT)/flow/balance_gated_branches.tcl
@@ -82,10 +86,41 @@ foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk apb_clk} {
         set predicted [expr {$built + [slow_arrival $clock $tree_pin] - $base}]
         set step [expr {$predicted - $previous}]
     }
+
+    # Last buffer resized to the size nearest the target. In run 10 the
+    # 22 ps step left lane 2 at 7.5 ps over its target. A resized cell
+    # loses its wire estimate, so each trial estimates the wires again.
+    if {$count > 0} {
+        set target [dict get $::padding_target $clock]
+        set last [[lindex [$port_net getITerms] 0] getInst]
+        if {![string match ${clock}_root_pad_* [$last getName]]} {
+            error "the clock port $clock drives [$last getName], not its last padding buffer"
+        }
+        set best_cell $::padding_cell
+        set best_error [expr {abs($target - $predicted)}]
+        foreach cell $::padding_sizes {
+            $last swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set trial [expr {$built + [slow_arrival $clock $tree_pin] - $base}]
+            if {abs($target - $trial) < $best_error} {
+                set best_cell $cell
+                set best_error [expr {abs($target - $trial)}]
+            }
+        }
+        $last swapMaster [[ord::get_db] findMaster $best_cell]
+        estimate_parasitics -placement
+        set predicted [expr {$built + [slow_arrival $clock $tree_pin] - $base}]
+        puts [format "Root padding %-10s last buffer %s, %6.1f ps by estimate" $clock $best_cell $predicted]
+    }
     set mean [mean_clock_arrival $clock slow]
     puts [format "Root padding %-10s built %6.1f ps, %2d buffers, mean %6.1f ps at the slow corner" \
         $clock $built $count $mean]
 }
+
+# ----------------------------------------------------------------------------
+# Scan order on the built tree
+# ----------------------------------------------------------------------------
+source $::env(PROJECT_ROOT)/flow/scan/order_by_leaf.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

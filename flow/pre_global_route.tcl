@@ -15,3 +15,11 @@ proc ::repair_timing_helper {args} {
     ::flow_repair_timing_helper -setup {*}$args
     ::flow_repair_timing_helper -hold -max_passes $::env(ROUTE_HOLD_MAX_PASSES) {*}$args
 }
+
+# Long wires are buffered whatever their estimated slew, since a weak driver
+# on a long net over a macro read 30% more slew extracted than estimated
+rename ::repair_design_helper ::flow_repair_design_helper
+proc ::repair_design_helper {} {
+    log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) \
+        -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH)
+}

@@ -1,41 +1,86 @@
 # ============================================================================
-# shift_hold.tcl - hold repair in scan shift on the built tree
+# shift_hold.tcl - hold repair in scan shift on its own session
 # ============================================================================
 
 # The flow times the functional mode alone. In shift one test clock reaches
 # all six trees and every input counts from its mean arrival, so on run 9
 # the lane inputs and scan_in missed hold by up to 68 ps at the slow corner
-# while func had 2 ns to spare on them. This session reads the tree stage's
+# while func had 2 ns to spare on them. This session reads a stage's
 # database with the shift constraints, repairs hold alone and hands the
-# database on to routing, which times func again.
+# database on. It runs twice: after the tree stage on placement wires
+# (SHIFT_HOLD_STAGE=cts), and after global routing on its wires
+# (SHIFT_HOLD_STAGE=route), since in run 10 the lane inputs drifted by
+# about 35 ps from the placement estimate to the extracted wires.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_1_cts.odb
+read_db $::env(RESULTS_DIR)/$::env(SHIFT_HOLD_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
+set routed [expr {$::env(SHIFT_HOLD_STAGE) eq "route"}]
+set prefix [expr {$routed ? "ROUTE_" : ""}]
+if {$routed && ![grt::have_routes]} {
+    error "shift hold repair after global routing found no global routes in $::env(SHIFT_HOLD_INPUT).odb"
+}
+
+proc estimate_wires {routed} {
+    if {$routed} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
 # The input budgets count from the mean arrival on the built tree
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 read_sdc $::env(ASHTABULA_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 
+# Input margin
+# Every hop of a chain is timed in shift, and a bare hop inside one leaf has
+# only about 6 ps of hold slack at the fast corner, so the repair margin
+# stays small. The inputs, whose drift comes from long port wires and the
+# distance between the mean and the local arrival, get their margin as a
+# lower minimum input delay instead.
+set test_outside [at_mean_arrival scan_clk]
+set input_margin $::env(${prefix}SHIFT_HOLD_INPUT_MARGIN)
+set_input_delay {*}$test_outside -min [expr {-$input_margin}] \
+    [get_ports {scan_in[*] lane*_data[*] lane*_ctrl frame_pulse rpt_ready
+                apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+
+estimate_wires $routed
 puts "Shift slack before repair, worst of both corners"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 # Setup in shift has the test period to spare, so only hold is repaired
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -verbose
+if {$routed} {
+    global_route -start_incremental
+}
+repair_timing -hold -hold_margin $::env(${prefix}SHIFT_HOLD_SLACK_MARGIN) -verbose
 
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+if {$routed} {
+    global_route -end_incremental \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
+}
 
+estimate_wires $routed
 puts "Shift slack after repair, worst of both corners"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1
 
-write_db $::env(RESULTS_DIR)/4_2_cts_shift.odb
+write_db $::env(RESULTS_DIR)/$::env(SHIFT_HOLD_OUTPUT).odb

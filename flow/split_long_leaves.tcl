@@ -10,7 +10,10 @@
 # group, placed at the group's centre. With a limit of 50 um, a leaf 40 um
 # from its registers read 57 ps of wire delay and 173 ps of slew at the fast
 # corner on global-route wires (10.7 and 33 ps on the placement estimate)
-# and missed hold by 38 ps, so the limit is 30 um.
+# and missed hold by 38 ps, so the limit is 30 um. The tree builder's dummy
+# load inverters (clkload*) count as loads and move with their group: in run
+# 10, every leaf net that still spread over 30 um carried one, and a split
+# that refused them left 27 register clock pins over the slew limit.
 
 set leaf_span_limit  30.0
 set group_span_limit 20.0
@@ -32,7 +35,7 @@ proc entries_span {entries} {
 }
 
 # Leaf nets: driven by a tree buffer or a clock gate, loaded by registers
-# only, and spread wide with their driver
+# and dummy loads only, and spread wide with their driver
 set long_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -45,7 +48,8 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || ![$master isSequential]} {
+        set dummy_load [string match clkload* [[$iterm getInst] getName]]
+        if {[$master isBlock] || !([$master isSequential] || $dummy_load)} {
             set leaf 0
             break
         }

@@ -46,7 +46,12 @@ def main(boxes_path, png_path):
         bottom = max(top + 1, height - int((y0 - core[1]) * scale))
         image[max(top, 0):bottom, max(left, 0):right] = colour
 
-    # PNG, eight bits per channel
+    write_png(image, png_path)
+
+
+def write_png(image, png_path):
+    """Writes an RGB array of eight-bit channels as a PNG file."""
+    height, width = image.shape[:2]
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
     def chunk(kind, data):
@@ -55,7 +60,7 @@ def main(boxes_path, png_path):
 
     with open(png_path, "wb") as out:
         out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", WIDTH, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
         out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         out.write(chunk(b"IEND", b""))
 

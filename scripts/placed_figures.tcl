@@ -12,6 +12,8 @@ set slvt 0
 set cell_area 0.0
 set macro_area 0.0
 set physical 0
+set unit_x {}
+set unit_y {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
@@ -38,11 +40,24 @@ foreach inst [$block getInsts] {
     set unit "correlator/[lindex $path 1]"
   }
   dict incr units $unit
+  lassign [$inst getLocation] x y
+  dict lappend unit_x $unit [expr {$x / 1000.0}]
+  dict lappend unit_y $unit [expr {$y / 1000.0}]
 }
 
-puts "unit cells"
+# Where each unit's cells lie: x from the 10th to the 90th percentile, and
+# the mean y, in um
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}
+puts [format "  %-28s %7s %17s %8s" unit cells "x 10% to 90%" "mean y"]
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
-  puts [format "  %-28s %7d" $unit $count]
+  set xs [dict get $unit_x $unit]
+  set ys [dict get $unit_y $unit]
+  set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  puts [format "  %-28s %7d %7.1f to %7.1f %8.1f" $unit $count \
+    [percentile $xs 0.1] [percentile $xs 0.9] $mean_y]
 }
 
 # Totals

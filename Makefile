@@ -20,6 +20,7 @@ help:
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make place      synthesis, floorplan, scan swap, power grid and global placement"
 	@echo "make signoff    the flow to GDS, every sign-off check and the project's own scripts"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC views in build/handoff, read back"
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -50,6 +51,8 @@ early: $(PLACED)
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/signoff.mk
+include scripts/handoff.mk
+include scripts/notes.mk
 
 # ---------------------------------------------------------------------------
 # Layout picture

@@ -19,6 +19,10 @@ CHECK_SPEF_SLOW    ?=
 CHECK_SPEF_FAST    ?= $(CHECK_SPEF_SLOW)
 CHECK_REQUIRE_SPEF ?= 0
 
+# Restart logs of the sign-off run, on RTL and on the final netlist
+RESTART_RTL_LOGS  ?= $(checks_root)/build/signoff/ashtabula/bench/run.test=restart,*.log
+RESTART_GATE_LOGS ?= $(checks_root)/build/signoff/ashtabula/gatesim/final/run.test=restart,*.log
+
 CHECK_OUT      ?= $(checks_root)/build/checks
 CHECK_THREADS  ?= 4
 
@@ -43,7 +47,8 @@ endef
 
 .PHONY: four-state four-state-demo scan-shift scan-shift-demo \
         clock-report clock-report-demo gray-table gray-table-demo \
-        clock-slew clock-slew-demo utilization utilization-demo
+        clock-slew clock-slew-demo utilization utilization-demo \
+        restart-table restart-table-demo
 
 # ----------------------------------------------------------------------------
 # RTL
@@ -111,6 +116,40 @@ gray-table-demo: $(CHECK_DB)
 	    GRAY_TABLE_FILE=$(CHECK_OUT)/gray_table_demo.txt)
 	$(call checks_demo_verdict,gray_table_demo,FAIL  longest bit delay,a far synchronizer flop)
 	$(call checks_demo_verdict,gray_table_demo,FAIL  largest bus skew,a far synchronizer flop)
+	-$(call checks_run,gray_table.tcl,gray_table_demo_bus,CHECK_DEMO=renamed_bus \
+	    GRAY_TABLE_FILE=$(CHECK_OUT)/gray_table_demo_bus.txt)
+	$(call checks_demo_verdict,gray_table_demo_bus,FAIL  cannot find the lane 2 read pointer,a renamed synchronizer)
+
+# ----------------------------------------------------------------------------
+# Link restarts
+# ----------------------------------------------------------------------------
+# $(1) log name, $(2) RTL logs, $(3) netlist logs, $(4) folder of the table;
+# fails with the script
+restart_table_run = (set -o pipefail; \
+                     python3 $(checks_root)/scripts/restart_table.py --rtl '$(2)' --gates '$(3)' --out $(4) \
+                     2>&1 | tee $(CHECK_OUT)/$(1).log)
+
+restart-table:
+	@mkdir -p $(CHECK_OUT)
+	$(call restart_table_run,restart_table,$(RESTART_RTL_LOGS),$(RESTART_GATE_LOGS),$(CHECK_OUT))
+
+# A copy of the first RTL log with restart 3 one core cycle later, given as
+# both runs, must miss the equal latency. Its table goes to a folder of its
+# own, so that it does not replace the real one.
+restart_demo_folder  = $(CHECK_OUT)/restart_table_demo
+restart_demo_log     = $(restart_demo_folder)/restart.log
+
+restart-table-demo:
+	@mkdir -p $(restart_demo_folder)
+	@original=$$(ls $(RESTART_RTL_LOGS) 2>/dev/null | head -n 1); \
+	if [ -z "$$original" ]; then echo "restart-table-demo: no log matches $(RESTART_RTL_LOGS)"; exit 1; fi; \
+	awk '/^RESTART 3 / { for (i = 1; i <= NF; i++) if ($$i ~ /^frame_to_sample_cycles=/) { \
+	         split($$i, field, "="); $$i = field[1] "=" (field[2] + 1); moved = 1 } } \
+	     { print } END { exit !moved }' "$$original" > $(restart_demo_log) || \
+	    { echo "restart-table-demo: $$original has no restart 3 to move"; exit 1; }; \
+	echo "restart-table-demo: restart 3 of $$original moved one core cycle later"
+	-$(call restart_table_run,restart_table_demo,$(restart_demo_log),$(restart_demo_log),$(restart_demo_folder))
+	$(call checks_demo_verdict,restart_table_demo,FAIL  RTL restart.log: frame-pulse-to-sample latency,restart 3 one cycle later)
 
 # ----------------------------------------------------------------------------
 # Area and threshold voltage

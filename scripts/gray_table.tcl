@@ -3,17 +3,23 @@
 # ============================================================================
 #
 # openroad -no_init -exit scripts/gray_table.tcl, with the environment of
-# load_corners.tcl and GRAY_TABLE_FILE for the text table. Exits 1 on a
-# miss, and when the parasitics are not extracted ones. CHECK_DEMO=far_flop
-# moves one first synchronizer flop to the far end of the strip, which must
-# fail the delay and the skew.
+# load_corners.tcl and GRAY_TABLE_FILE for the table. Exits 1 on a miss, on a
+# bus or bit that it cannot find, and when the parasitics are not extracted
+# ones. CHECK_DEMO=far_flop moves one first synchronizer flop to the far end
+# of the strip, which must fail the delay and the skew. CHECK_DEMO=renamed_bus
+# renames lane 2's read pointer synchronizer, which must fail as a bus that
+# cannot be found.
 
 # ----------------------------------------------------------------------------
 # Demonstration
 # ----------------------------------------------------------------------------
-# The moved flop has no extracted wire, so the demonstration estimates all
-# parasitics from placement.
+# The moved flop has no extracted wire, so the far_flop demonstration
+# estimates all parasitics from placement. The renamed bus is spoiled after
+# the SPEF is read (rename_bus below), so that it keeps its extracted wires.
 proc demo_spoil {kind} {
+    if {$kind eq "renamed_bus"} {
+        return
+    }
     if {$kind ne "far_flop"} {
         check_error "unknown demonstration $kind"
     }
@@ -43,13 +49,42 @@ proc demo_spoil {kind} {
     set ::env(CHECK_SPEF_FAST) ""
 }
 
+proc rename_bus {} {
+    set prefix {g_lane[2].receiver/read_pointer_sync/first_stage}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string first $prefix [string map {\\ ""} $name]] != 0} continue
+        set new_name [string map {read_pointer_sync read_pointer_hold} $name]
+        if {![$inst rename $new_name]} {
+            check_error "the demonstration could not rename $name"
+        }
+        incr count
+    }
+    if {$count == 0} {
+        check_error "the demonstration found no instance named $prefix*"
+    }
+    puts "demonstration: $count first stage flops of $prefix renamed to read_pointer_hold"
+}
+
 source [file join [file dirname [info script]] load_corners.tcl]
+
+if {$check_demo eq "renamed_bus"} {
+    rename_bus
+}
 
 set delay_max       600.0
 set skew_max        250.0
-set bus_count       8
 set bits_per_bus    5
+set corners         {slow fast}
 set table_file      [check_env GRAY_TABLE_FILE $project_root/build/gray_table/gray_table.txt]
+
+set expected_buses {}
+foreach direction {write read} {
+    foreach lane {0 1 2 3} {
+        lappend expected_buses "lane $lane $direction"
+    }
+}
 
 set failures 0
 set lines {}
@@ -68,15 +103,55 @@ proc judge {condition message} {
     }
 }
 
+# Columns as wide as their longest entry, ruled as a reStructuredText
+# simple table
+proc emit_table {header rows} {
+    set widths {}
+    foreach cell $header {
+        lappend widths [string length $cell]
+    }
+    foreach row $rows {
+        set i 0
+        foreach cell $row {
+            if {[string length $cell] > [lindex $widths $i]} {
+                lset widths $i [string length $cell]
+            }
+            incr i
+        }
+    }
+    set rule {}
+    foreach width $widths {
+        lappend rule [string repeat = $width]
+    }
+    set rule [join $rule "  "]
+    emit $rule
+    foreach row [concat [list $header] [list {}] $rows] {
+        if {$row eq {}} {
+            emit $rule
+            continue
+        }
+        set cells {}
+        foreach cell $row width $widths {
+            lappend cells [format "%-*s" $width $cell]
+        }
+        emit [string trimright [join $cells "  "]]
+    }
+    emit $rule
+}
+
+proc literal {name} {
+    return "``$name``"
+}
+
 # ----------------------------------------------------------------------------
 # Buses
 # ----------------------------------------------------------------------------
 # Each first synchronizer stage of a pointer, and the register that launches
 # its bit, found through the fan-in of its D pin
-set buses {}
+set found {}
 foreach cell [get_cells -hierarchical *_pointer_sync/first_stage*] {
     set name [get_full_name $cell]
-    if {![regexp {g_lane\[(\d+)\]\.receiver/(write|read)_pointer_sync/first_stage\[(\d+)\]} $name -> lane direction bit]} {
+    if {![regexp {^g_lane\[(\d+)\]\.receiver/(write|read)_pointer_sync/first_stage\[(\d+)\]} $name -> lane direction bit]} {
         check_error "unexpected synchronizer name $name"
     }
     set capture [get_pins -of_objects $cell -filter "lib_pin_name == D"]
@@ -87,25 +162,59 @@ foreach cell [get_cells -hierarchical *_pointer_sync/first_stage*] {
     set launch {}
     foreach pin [get_fanin -to $capture -startpoints_only -flat] {
         if {[get_property $pin is_port]} {
-            check_error "a port reaches the synchronizer $name"
+            lappend launch "port [get_full_name $pin]"
+            continue
         }
         foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"] {
             lappend launch [get_full_name $clock_pin]
         }
     }
-    set launch [lsort -unique $launch]
-    if {[llength $launch] != 1} {
-        check_error "$name is reached from [llength $launch] registers ($launch), not one"
-    }
-    dict set buses "lane $lane $direction" $bit [list [get_pins $launch] $capture]
+    dict set found "lane $lane $direction" $bit [list [lsort -unique $launch] $capture $name]
 }
 
-if {[dict size $buses] != $bus_count} {
-    check_error "found [dict size $buses] Gray buses, expected $bus_count"
+# A bus is complete when every bit has its first flop and one launching
+# register. Everything short of that is a miss.
+set misses {}
+set complete {}
+foreach bus [dict keys $found] {
+    if {$bus ni $expected_buses} {
+        lappend misses "the $bus pointer is not one of the [llength $expected_buses] buses expected"
+    }
 }
-dict for {bus bits} $buses {
-    if {[dict size $bits] != $bits_per_bus} {
-        check_error "$bus has [dict size $bits] bits, expected $bits_per_bus"
+foreach bus $expected_buses {
+    if {![dict exists $found $bus]} {
+        lappend misses "cannot find the $bus pointer, no first synchronizer flop"
+        continue
+    }
+    set bits [dict get $found $bus]
+    set absent {}
+    for {set bit 0} {$bit < $bits_per_bus} {incr bit} {
+        if {![dict exists $bits $bit]} {
+            lappend absent $bit
+        }
+    }
+    if {[llength $absent] > 0} {
+        lappend misses "cannot find bit [join $absent {, }] of the $bus pointer, [dict size $bits] of $bits_per_bus bits found"
+    }
+    set extra {}
+    foreach bit [lsort -integer [dict keys $bits]] {
+        if {$bit >= $bits_per_bus} {
+            lappend extra $bit
+        }
+    }
+    if {[llength $extra] > 0} {
+        lappend misses "the $bus pointer has bits [join $extra {, }] beyond its $bits_per_bus bits"
+    }
+    set launched 1
+    dict for {bit entry} $bits {
+        set launch [lindex $entry 0]
+        if {[llength $launch] != 1 || [string match "port *" [lindex $launch 0]]} {
+            lappend misses "cannot find one launching register for bit $bit of the $bus pointer, found [llength $launch] ([join $launch {, }])"
+            set launched 0
+        }
+    }
+    if {[llength $absent] == 0 && [llength $extra] == 0 && $launched} {
+        lappend complete $bus
     }
 }
 
@@ -137,39 +246,54 @@ proc pin_times {pin corner} {
     return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
 
-emit "Gray pointer buses: delay from the launching register's clock pin to the"
-emit "first synchronizer flop's D pin (late), and per bus the skew, the latest"
-emit "late minus the earliest early arrival at the D pins after one launching"
-emit "edge. Times in ps. Parasitics: $parasitics."
-emit ""
-emit [format "%-16s %3s  %-46s %8s %8s" bus bit "launching register" slow fast]
-emit [string repeat - 86]
-
+set bit_rows {}
+set skew_rows {}
 set worst_delay 0.0
 set worst_skew 0.0
-dict for {bus bits} [lsort -stride 2 -dictionary $buses] {
+set delays_measured 0
+set skews_measured 0
+set over_limit 0
+foreach bus $expected_buses {
+    if {$bus ni $complete} {
+        if {![dict exists $found $bus]} {
+            lappend bit_rows [list $bus "" "" "cannot find" "" "" FAIL]
+        } else {
+            dict for {bit entry} [lsort -stride 2 -integer [dict get $found $bus]] {
+                lassign $entry launch capture name
+                set register [expr {[llength $launch] == 1 ? [literal [regsub {/[^/]+$} [lindex $launch 0] ""]] : "cannot find"}]
+                lappend bit_rows [list $bus $bit "" $register [literal $name] "" FAIL]
+            }
+        }
+        lappend skew_rows [list $bus "" "" "cannot find"]
+        continue
+    }
+
     set arrivals_at_d {}
-    foreach bit [lsort -integer [dict keys $bits]] {
-        lassign [dict get $bits $bit] launch capture
-        set row {}
-        foreach corner {slow fast} {
+    foreach bit [lsort -integer [dict keys [dict get $found $bus]]] {
+        lassign [dict get $found $bus $bit] launch capture name
+        set launch [get_pins [lindex $launch 0]]
+        set register [regsub {/[^/]+$} [get_full_name $launch] ""]
+        foreach corner $corners {
             lassign [pin_times $launch $corner] launch_early launch_late
             lassign [pin_times $capture $corner] capture_early capture_late
             set delay [expr {$capture_late - $launch_late}]
-            lappend row $delay
             dict lappend arrivals_at_d $corner [list $capture_early $capture_late]
+            incr delays_measured
             if {$delay > $worst_delay} {
                 set worst_delay $delay
             }
+            set result pass
             if {$delay > $delay_max} {
-                incr failures
+                set result FAIL
+                incr over_limit
             }
+            lappend bit_rows [list $bus $bit $corner [literal $register] [literal $name] [format %.1f $delay] $result]
         }
-        set register [regsub {/[^/]+$} [get_full_name $launch] ""]
-        emit [format "%-16s %3d  %-46s %8.1f %8.1f" $bus $bit $register {*}$row]
     }
-    set row {}
-    foreach corner {slow fast} {
+
+    set row [list $bus]
+    set result pass
+    foreach corner $corners {
         set early {}
         set late {}
         foreach pair [dict get $arrivals_at_d $corner] {
@@ -177,25 +301,65 @@ dict for {bus bits} [lsort -stride 2 -dictionary $buses] {
             lappend late [lindex $pair 1]
         }
         set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
-        lappend row $skew
+        incr skews_measured
+        lappend row [format %.1f $skew]
         if {$skew > $worst_skew} {
             set worst_skew $skew
         }
         if {$skew > $skew_max} {
-            incr failures
+            set result FAIL
+            incr over_limit
         }
     }
-    emit [format "%-16s %3s  %-46s %8.1f %8.1f" $bus skew "" {*}$row]
+    lappend skew_rows [concat $row [list $result]]
 }
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+set title "Gray pointer buses of [file tail $database]"
+emit $title
+emit [string repeat = [string length $title]]
+emit ""
+emit ":Database: $database"
+emit ":Constraints: $constraints"
+if {[string match estimated* $parasitics]} {
+    emit ":Parasitics: $parasitics"
+} else {
+    emit ":Slow corner: $spef_slow"
+    emit ":Fast corner: $spef_fast"
+}
+emit ""
+emit "The following table gives, at each corner, the delay of every Gray pointer"
+emit "bit from the clock pin of its launching register to the D pin of its first"
+emit "synchronizer flop (late arrivals), against [format %.0f $delay_max] ps."
+emit ""
+emit_table [list Bus Bit Corner "Launching register" "First synchronizer flop" "Delay (ps)" Result] $bit_rows
+emit ""
+emit "The following table gives the skew of each bus, the latest late minus the"
+emit "earliest early arrival at its first synchronizer flops after one launching"
+emit "edge, against [format %.0f $skew_max] ps."
+emit ""
+emit_table [list Bus "Slow (ps)" "Fast (ps)" Result] $skew_rows
 emit ""
 
 # ----------------------------------------------------------------------------
 # Judgement
 # ----------------------------------------------------------------------------
-set misses $failures
-set failures 0
-judge [expr {$worst_delay <= $delay_max}] [format "longest bit delay %.1f ps, at most %.0f" $worst_delay $delay_max]
-judge [expr {$worst_skew <= $skew_max}] [format "largest bus skew %.1f ps, at most %.0f" $worst_skew $skew_max]
+set bus_count [llength $expected_buses]
+foreach miss $misses {
+    judge 0 $miss
+}
+if {[llength $misses] == 0} {
+    judge 1 "all $bus_count Gray buses found, $bits_per_bus bits each, every bit with one launching register"
+}
+set corner_count [llength $corners]
+judge [expr {$worst_delay <= $delay_max && $delays_measured > 0}] \
+    [format "longest bit delay %.1f ps over %d bits at %d corners, at most %.0f" \
+        $worst_delay [expr {$delays_measured / $corner_count}] $corner_count $delay_max]
+judge [expr {$worst_skew <= $skew_max && $skews_measured > 0}] \
+    [format "largest bus skew %.1f ps over %d buses at %d corners, at most %.0f" \
+        $worst_skew [expr {$skews_measured / $corner_count}] $corner_count $skew_max]
 judge [expr {![string match estimated* $parasitics]}] "figures from extracted parasitics"
 
 file mkdir [file dirname $table_file]
@@ -205,7 +369,7 @@ close $handle
 puts "table written to $table_file"
 
 if {$failures > 0} {
-    puts "GRAY-TABLE FAIL: $failures of 3 checks missed, $misses figures over their limits"
+    puts "GRAY-TABLE FAIL: $failures checks missed, $over_limit figures over their limits"
     exit 1
 }
 puts "GRAY-TABLE PASS"

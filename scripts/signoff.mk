@@ -36,23 +36,30 @@ signoff_spef     := CHECK_SPEF_SLOW=$(signoff_out)/parasitics/SS.spef \
 
 # Check name (the key of its row in signoff/pending), make target and the
 # variables that point it at the routed block
-signoff_checks := four_state scan_shift gray_table clock_report clock_slew utilization
+signoff_checks := four_state scan_shift gray_table restart_table clock_report clock_slew utilization handoff
 
 signoff_target.four_state   := four-state
 signoff_target.scan_shift   := scan-shift
 signoff_target.gray_table   := gray-table
+signoff_target.restart_table := restart-table
 signoff_target.clock_report := clock-report
 signoff_target.clock_slew   := clock-slew
 signoff_target.utilization  := utilization
+signoff_target.handoff      := handoff
 
 signoff_vars.four_state     := FOUR_STATE_WORK=$(signoff_own)/four_state
 signoff_vars.scan_shift     := SCAN_SHIFT_DB=$(signoff_results)/6_final.odb \
                                SCAN_SHIFT_WORK=$(signoff_own)/scan_shift
 signoff_vars.gray_table     := CHECK_DB=$(signoff_layout) $(signoff_spef)
+signoff_vars.restart_table  := RESTART_RTL_LOGS='$(signoff_out)/bench/run.test=restart,*.log' \
+                               RESTART_GATE_LOGS='$(signoff_out)/gatesim/final/run.test=restart,*.log'
 signoff_vars.clock_report   := CHECK_DB=$(signoff_layout) $(signoff_spef)
 signoff_vars.clock_slew     := CHECK_DB=$(signoff_layout) $(signoff_spef)
 signoff_vars.utilization    := CHECK_DB=$(signoff_results)/6_final.odb \
                                CHECK_SYNTH_DB=$(signoff_results)/1_synth.odb
+signoff_vars.handoff        := HANDOFF_DB=$(signoff_results)/6_final.odb \
+                               HANDOFF_GDS=$(signoff_results)/6_final.gds \
+                               HANDOFF_SIGNOFF=$(signoff_out)
 
 # Skips the flow, for a run on the databases that are already built
 SIGNOFF_AFTER ?= final
@@ -86,6 +93,11 @@ signoff: $(SIGNOFF_AFTER)
 	        results="$$results $(check)=FAIL"; failed=1; \
 	    fi; \
 	    grep -E '^[A-Z-]+ (PASS|FAIL)|^CHECK FAIL' $(signoff_own)/$(check).make.log | tail -n 2;) \
+	for net in VDD VSS; do \
+	    python3 scripts/drop_map.py $(signoff_out)/ir/$$net.voltage.csv $$net \
+	        $(signoff_own)/drop_$$net.png > $(signoff_own)/drop_$$net.log 2>&1 || \
+	        echo "drop map $$net: not drawn, see $(signoff_own)/drop_$$net.log" >> $(signoff_own)/drop_$$net.log; \
+	done; \
 	{ \
 	    echo "Ashtabula sign-off summary"; \
 	    echo "=========================="; \
@@ -111,6 +123,8 @@ signoff: $(SIGNOFF_AFTER)
 	    grep -h -E '^(pass|FAIL|info)  ' $(signoff_own)/utilization.make.log 2>/dev/null | cut -c1-100; \
 	    grep -h -E '^(func|shift) +(slow|fast) ' $(signoff_own)/clock_slew.make.log 2>/dev/null | cut -c1-100; \
 	    grep -h -E '^pass  (longest|largest)' $(signoff_own)/gray_table.make.log 2>/dev/null | cut -c1-100; \
+	    grep -h -E '^(pass|FAIL)  .*(frame-pulse-to-sample|longest lane latency)' $(signoff_own)/restart_table.make.log 2>/dev/null | cut -c1-100; \
+	    cat $(signoff_own)/drop_VDD.log $(signoff_own)/drop_VSS.log 2>/dev/null | cut -c1-100; \
 	    echo ""; \
 	    echo "Misses of the own checks:"; \
 	    for entry in $$results; do \

@@ -1350,6 +1350,8 @@ module ashtabula_tb;
     longint lead;
     int last;
     logic [31:0] status;
+    real phase_ns [4];
+    real skew_words [4];
     restart_latency_max_ps = 0;
     spread_max_cycles = 0;
     power_on();
@@ -1376,6 +1378,18 @@ module ashtabula_tb;
                       restart, status, last, delay[0], real'(link_lead_ps) / 1000.0, real'(link_latency_ps) / 1000.0));
       check(link_latency_ps <= LATENCY_LIMIT_PS,
             $sformatf("restart %0d: lane latency %0.3f ns within 70.53 ns", restart, real'(link_latency_ps) / 1000.0));
+
+      // Restart row for the restart table. A lane's phase is its t_M after
+      // the frame timing's F0, modulo one word.
+      for (int lane = 0; lane < 4; lane++) begin
+        phase_ns[lane] = real'(((phase - ahead[lane]) % lane_period_ps + lane_period_ps) % lane_period_ps) / 1000.0;
+        skew_words[lane] = real'(ahead[lane]) / real'(lane_period_ps);
+      end
+      $display("RESTART %0d last_lane=%0d phase_ns=%0.3f,%0.3f,%0.3f,%0.3f skew_words=%0.3f,%0.3f,%0.3f,%0.3f input_delay_ps=%0d frame_to_sample_cycles=%0d lane_latency_ns=%0.3f limit_ns=%0.2f",
+               restart, last, phase_ns[0], phase_ns[1], phase_ns[2], phase_ns[3],
+               skew_words[0], skew_words[1], skew_words[2], skew_words[3],
+               delay[last], frame_latency[restart], real'(link_latency_ps) / 1000.0,
+               real'(LATENCY_LIMIT_PS) / 1000.0);
       if (link_latency_ps > restart_latency_max_ps)
         restart_latency_max_ps = link_latency_ps;
     end

@@ -184,6 +184,44 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The neighbours of each new cell lose their wires too. On run 11 the ECO's
+# detailed routing stopped with DRT-1231 at the SE pin of a flop beside a new
+# buffer, on a net that the ECO had not touched.
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set bin   [expr {5 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+            if {![dict exists $bins "$i,$j"]} continue
+            foreach other [dict get $bins "$i,$j"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
+                    [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                        lappend touched [$net getName]
+                        incr neighbours
+                    }
+                }
+            }
+        }
+    }
+}
+
 set touched [lsort -unique $touched]
 foreach net_name $touched {
     set wire [[$block findNet $net_name] getWire]

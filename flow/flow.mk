@@ -110,23 +110,28 @@ $(flow_results)/5_route.odb: $(flow_results)/4_cts.odb $(flow_stamps)/route
 	$(flow_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, the final report with its 6_final.odb and the GDS from its DEF.
-# Then the hold ECO: sign-off's slacks on that block, delay buffers and an
-# incremental route on 6_1_fill.odb (the block before the ECO is kept as
-# 6_1_0_pre_eco.odb, the ECO's database is 6_2_eco.odb), and the final
-# report and GDS again.
+# With FLOW_ECO=1, then the hold ECO: sign-off's slacks on that block, delay
+# buffers and an incremental route on 6_1_fill.odb (the block before the
+# ECO is kept as 6_1_0_pre_eco.odb, the ECO's database is 6_2_eco.odb), and
+# the final report and GDS again. The ECO is off by default: on run 11 its
+# detailed routing stopped twice with DRT-1231 (a pin without access point
+# on a net the ECO had not touched), after 10 and 48 minutes.
+FLOW_ECO        ?= 0
 flow_eco_slacks := $(flow_work)/eco/signoff
 
 $(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
 	$(flow_orfs) do-finish do-gds
-	rm -rf $(flow_eco_slacks)
-	cd $(flow_root) && $(or $(SIGNOFF),signoff) run signoff/ashtabula.toml --only slack \
-	    --out $(flow_eco_slacks) -j $(or $(THREADS),8) > $(flow_work)/eco_slack.log 2>&1 || \
-	    grep -q -E '^SIGNOFF (FAIL|OPEN|PARTIAL)' $(flow_work)/eco_slack.log
-	cp $(flow_results)/6_1_fill.odb $(flow_results)/6_1_0_pre_eco.odb
-	ECO_SLACK_DIR=$(flow_eco_slacks) ECO_INPUT=6_1_0_pre_eco ECO_OUTPUT=6_2_eco \
-	    $(call flow_run,$(flow_dir)/eco/eco_hold.tcl,6_2_eco) || { rm -f $@; exit 1; }
-	cp $(flow_results)/6_2_eco.odb $(flow_results)/6_1_fill.odb
-	$(flow_orfs) do-6_report do-gds
+	if [ "$(FLOW_ECO)" = 1 ]; then \
+	    rm -rf $(flow_eco_slacks); \
+	    cd $(flow_root) && { $(or $(SIGNOFF),signoff) run signoff/ashtabula.toml --only slack \
+	        --out $(flow_eco_slacks) -j $(or $(THREADS),8) > $(flow_work)/eco_slack.log 2>&1 || \
+	        grep -q -E '^SIGNOFF (FAIL|OPEN|PARTIAL)' $(flow_work)/eco_slack.log; } && \
+	    cp $(flow_results)/6_1_fill.odb $(flow_results)/6_1_0_pre_eco.odb && \
+	    ECO_SLACK_DIR=$(flow_eco_slacks) ECO_INPUT=6_1_0_pre_eco ECO_OUTPUT=6_2_eco \
+	        $(call flow_run,$(flow_dir)/eco/eco_hold.tcl,6_2_eco) && \
+	    cp $(flow_results)/6_2_eco.odb $(flow_results)/6_1_fill.odb && \
+	    $(flow_orfs) do-6_report do-gds || { rm -f $@; exit 1; }; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Checks

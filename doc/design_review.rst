@@ -18,7 +18,7 @@ workload, restart, resets, apb, backpressure, session2, burst-beam5,
 interferer, plateau, zero and fullscale. The last six replay the model's cases
 in tests/cases and check every report against the reference model. All of them
 pass on the RTL. model/check_model.py is the model's self-check. A run marked
-planned has not been run yet.
+planned has not been run yet; none is left.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,9 @@ planned has not been run yet.
      - restart: six restarts with the last lane's phase drawn at random, the
        others 0 to 4 words ahead, input delays of 2 and 14 ns, and a 15-point
        phase sweep. Lane latency at most 66.3 ns, spread 0 cycles. Gray-bus
-       table from extracted parasitics (planned)
+       table from extracted parasitics, run 11: longest bit 327.4 ps, largest
+       skew 213.4 ps at both corners, pass; restart table, run 11: 77 cycles
+       at every restart on RTL and the final netlist, pass
    * - R5
      - A core reset alone after an odd number of accesses clears the
        acknowledge, and the next write completes with OKAY and is lost.
@@ -87,7 +89,8 @@ planned has not been run yet.
      - serious
      - Each SRAM wrapper gates its macro's clock, enabled only in a cycle that
        reads or writes.
-     - signoff power and ir on the routed database (planned)
+     - signoff power and ir on the routed database, run 11: 67.1 mW with
+       the macros at 18.0 mW, drop VDD 1.55%, VSS 1.94%, pass
    * - R7
      - The 350 ps insertion was planned as a ceiling. A shorter tree takes
        budget from rpt_ready and hold from the baseband, which sign-off does
@@ -96,7 +99,9 @@ planned has not been run yet.
      - Mean arrival 335 to 365 ps at the slow corner for the core and lane
        trees, 80 ps windows, port registers within 30 ps of the mean, gated
        branches balanced.
-     - the clock report script after routing, both corners (planned)
+     - the clock report script after routing, both corners, run 11: every
+       mean from 342.3 to 349.4 ps and every port offset pass; the core
+       clock's window of 98.5 ps at the slow corner misses its 80 ps (open)
    * - R8
      - A combiner column cannot rotate a 25-bit lag sum in one 0.9042 ns
        stage at the slow corner, and its cell count was half the real one.

@@ -854,11 +854,56 @@ Bank B      19.2%      82.2 um    four 256x128 macros and two channels, lane 2 r
 East end    17.4%      74.7 um    lane 3 receiver at the north, east combiner columns
 ==========  =========  =========  =============================================================================================
 
-The north band is the 22.9 um above the banks. It holds the receivers of
-lanes 1 and 2 and carries the lane words to the centre. The lag sums are
+The north band is the 22.9 um above the banks. The plan put the receivers of
+lanes 1 and 2 there, to carry the lane words to the centre. The lag sums are
 broadcast from the centre outward, one register stage per column, and each
 side's best bin returns to the centre over a fixed number of register stages.
 The broadcast and the return cross the banks with a register on each side.
+
+11.2.1 As placed
+~~~~~~~~~~~~~~~~
+
+The macros stand as planned. The logic is placed freely by the global placer,
+with no region or fence, and it departs from the plan in three places. The
+pre-compensation sits at the west end instead of the centre, the receivers of
+lanes 1 and 2 sit at the strip ends next to those of lanes 0 and 3 instead of
+above the banks, and the combiner columns fill the north band and the east end
+as well as the centre. Where each unit's cells lie in run 11's placement is
+given in the following table, from ``scripts/placed_figures.tcl`` on the placed
+database, as the span that holds the middle 80% of its cells along the strip
+and its mean height.
+
+==============================  ======  ===================  ===========
+Unit                            Cells   x, 10% to 90% (um)   Mean y (um)
+==============================  ======  ===================  ===========
+APB slave                       322     3.0 to 9.6           55.2
+Register file                   1,111   9.5 to 56.1          44.1
+Pre-compensation                8,422   15.3 to 50.5         52.0
+Lane 0 receiver                 1,822   35.4 to 55.1         96.1
+Lane 1 receiver                 1,822   64.7 to 84.2         97.2
+Peak tracker                    2,422   66.4 to 207.6        32.2
+Alignment                       1,315   56.4 to 278.1        75.7
+Repetition buffer               5,827   95.3 to 336.0        32.3
+Lag correlator centre           11,358  171.2 to 310.0       59.4
+Report queue                    761     211.0 to 228.9       9.1
+Combiner columns 0 to 5         51,613  98.0 to 422.5        33.6 to 96.6
+Lane 2 receiver                 1,822   376.5 to 390.2       89.9
+Lane 3 receiver                 1,825   394.9 to 411.7       94.5
+==============================  ======  ===================  ===========
+
+The lane ports stay at the PCS positions, so the lane 1 and lane 2 words run
+about 80 and 110 um along the north edge to their receivers. They do so at the
+lane clock, whose port budget leaves 17.55 ns, and the receivers' Gray
+pointers and read words reach the core side within the bounds of section 11.3.
+The free placement keeps the combiner columns, the block's widest core-clock
+logic, in one piece across the north band, and gives the slow lane logic the
+strip ends. It is kept because run 11 meets the figures that the plan's
+placement was meant to protect, as given in that run's record: setup at the
+slow corner (+8.9 ps), the port registers' offsets from the mean arrival
+(27.3 ps for the core, at most 17.3 ps for the lanes), the Gray-bus table
+(longest bit 327.4 ps, largest skew 213.4 ps) and the lane latency
+(51.0 ns). The core clock's window (98.5 ps against 80 ps) misses in that
+run; the miss came with the run's leaf split and is open.
 
 11.3 Clock trees
 ----------------
@@ -902,7 +947,9 @@ Gray bus                           600 ps launch to first synchronizer flop, 250
 ---------------
 
 The grid uses M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh over the
-whole block. Macros join through M5 straps over their M4 pins. Static drop is
+whole block. Macros join through M5 straps over their M4 pins. The core straps
+keep 1 um from the sides of each macro and none from its top, so that the first
+row above each bank has its M2 to M5 stacks every 5.4 um like every other row. Static drop is
 held to 2% per rail at the workload's power, with each 256x128 macro at 2.0 mW
 and the 128x64 macro at 0.6 mW added to its Liberty power, fed at points on the
 M9 straps no denser than a 50 um bump pitch. Each SRAM wrapper gates its
@@ -919,8 +966,12 @@ because scan replacement fails on ASAP7. Every flop is an SDFH without reset
 except the twelve reset synchronizer flops. The flops are stitched into eight
 chains of equal length within 10%, by location after global placement, from
 scan_in[7:0] to scan_out[7:0]. A DLLx1 lockup latch is placed wherever a chain
-passes from one clock tree to another, and no chain ends on a synchronizer's
-first flop. DFFHQx4 is kept out of synthesis, because it has no scan twin.
+passes from one clock tree to another, and each synchronizer's second flop
+follows its first. Once the clock tree is built, the flops of each stretch
+between two lockup latches are reordered so that the flops of one clock leaf
+follow one another, because a hop between two leaves needs hold buffers and
+a hop inside one leaf seldom does. The reorder keeps each chain's flops, its
+ends and its lockup latches, and each synchronizer pair. DFFHQx4 is kept out of synthesis, because it has no scan twin.
 Clock gates are ICGx1_ASAP7_75t_R behind the clock_gate wrapper, with SE tied to
 scan_en. In the RTL scan_in is unread and scan_out is tied to 0.
 

@@ -9,53 +9,55 @@ delay hypothesis over 18 Doppler bins in six combiner columns every 9 core
 cycles, and reports each beam's peak delay and bin over a 64-bit valid/ready
 port. It is one flat block in ASAP7 at a 1105.92 MHz core clock.
 
-![Routed block of run 10, M2 to M9](doc/pictures/routed.png)
+![Routed block of run 11, M2 to M9](doc/pictures/routed.png)
 
-The block is not signed off. `make signoff SIGNOFF_ARGS=--record` last ran
-in the working tree at commit 0b912ce (run 10), with synthesis and the
-floorplan reused from run 9 by their content stamps and every later stage
-run again: the flow to GDS, `signoff run` with every check in both modes,
-and the project's own checks. `signoff run` gave SIGNOFF FAIL: 24 checks
-pass, slack and clocks are open in `signoff/pending`, and ir and electrical
-failed with no pending row at the time of the run; both are listed now.
-Crossings, which failed in run 9, passes. The own checks pass except the
-clock report, which finds lane 2's mean 0.2 ps over its ceiling; the
-clock-pin slew script reports figures only, since the SDC sets no clock
-slew limit. Figures are
-from run 10 unless the row says otherwise; the full run from a clean
-checkout is run 9 (commit 8086f5e).
+The block is not signed off. `make signoff SIGNOFF_AFTER= SIGNOFF_ARGS=--record`
+last ran in the working tree on the routed block of run 11, whose flow ran
+on the inputs of commit 2cbeb50 (synthesis reused from run 10 by its content
+stamp, every later stage run again, the final stage without the hold ECO,
+which is off by default). `signoff run` gave SIGNOFF FAIL with 24 checks
+passing: slack is open (hold in both modes), and ir, clocks and electrical,
+which missed in run 10, failed only because their run 10 rows were still in
+`signoff/pending` with nothing failing under them. Those rows are removed. The own checks pass except the clock
+report, whose core-clock window is open. Figures are from run 11 unless the row
+says otherwise; the last full run from a clean checkout is run 9 (commit
+8086f5e).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, func | no negative slack | +8.5 ps at SS | run 10, `signoff` slack |
-| Hold, func | no negative slack | -11.2 ps at FF on 7 endpoints, -5.1 ps at TT on 1 (+8.9 ps at SS) | run 10, `signoff` slack; open |
-| Setup, shift | no negative slack | +4.50 ns at SS | run 10, `signoff` slack |
-| Hold, shift | no negative slack | -20.4 ps at SS on 1,035 endpoints (lane 3 inputs, scan_in) | run 10, `signoff` slack; open |
-| Core clock insertion | 335-365 ps mean at SS | 340.5 ps | run 10, clock report on extracted parasitics |
-| Core clock window | 80 ps | 78.5 ps at SS, 55.0 ps at FF | run 10, clock report |
-| Port registers | within 30 ps of the mean | core 12.5 ps, lanes 4.6 to 12.9 ps at SS | run 10, clock report |
-| Lane clock insertion | 335-365 ps mean at SS | 343.1, 347.0, 365.2, 349.3 ps (lanes 0 to 3) | run 10, clock report; lane 2 open |
-| Clock slew | 60 ps at TT (`signoff`) | 27 register clock pins over, worst 106.9 ps | run 10, `signoff` clocks; open |
-| Data slew | 0.32 ns at SS | 2 pins at 0.3304 ns | run 10, `signoff` electrical; open |
-| Gray-bus bounds | 600 ps, 250 ps skew | 235.3 ps, 181.2 ps | run 10, Gray-bus table |
-| Static IR drop | 2% per rail, 50 um bump feed points | VDD 2.35% (16.4 mV), VSS 1.93% | run 10, `signoff` ir; open |
-| Power | | 66.2 mW on the workload at 0.9042 ns | run 10, `signoff` power |
-| Routing, DRC, LVS | clean | pass (ASAP7 has no antenna rules) | run 10 |
-| Equivalence, final to synthesized | proved | pass | run 10 |
-| RTL against the final netlist | match | 17,909 of 17,909 registers proved | run 10, `signoff` rtl |
-| Gate-level simulation | bench passes | pass | run 10 |
-| Crossings | every crossing has a scheme and its structure | 10 of 10 items | run 10, `signoff` crossings |
-| Scan chains | 8, within 10% | 8 chains of 2,220 to 2,222 flops, each synchronizer's second stage behind its first; shift simulation passes on the routed netlist | run 10, scan stitching, floorplan check, scan shift |
-| Coverage | 90% of lines and branches | 100% and 100% (two exclusions with reasons) | run 10 |
-| Mutants | 85% of all, 70% of control | 90% (27 of 30), 85% (17 of 20) | run 10 |
-| Cells | about 50,000 | 89,355 synthesized by the command's count (111,307 placed with the tree, repair and taps) | run 10; open against the requirement |
+| Setup, func | no negative slack | +8.9 ps at SS | run 11, `signoff` slack |
+| Hold, func | no negative slack | -4.0 ps at FF on 4 endpoints | run 11, `signoff` slack; open |
+| Setup, shift | no negative slack | +843.5 ps at SS | run 11, `signoff` slack |
+| Hold, shift | no negative slack | -22.2 ps at SS on 615 endpoints, -27.5 ps at TT, -27.4 ps at FF (lane 0 and 3 inputs, scan_in[5]) | run 11, `signoff` slack; open |
+| Core clock insertion | 335-365 ps mean at SS | 348.9 ps | run 11, clock report on extracted parasitics |
+| Core clock window | 80 ps | 98.5 ps at SS, 67.9 ps at FF | run 11, clock report; open |
+| Port registers | within 30 ps of the mean | core 27.3 ps, lanes 4.8 to 17.3 ps at SS | run 11, clock report |
+| Lane clock insertion | 335-365 ps mean at SS | 347.4, 347.1, 342.3, 349.4 ps (lanes 0 to 3) | run 11, clock report |
+| Clock slew | 60 ps at TT (`signoff`) | no register clock pin over | run 11, `signoff` clocks |
+| Data slew | 0.32 ns at SS | no pin over | run 11, `signoff` electrical |
+| Gray-bus bounds | 600 ps, 250 ps skew | longest bit 327.4 ps, largest skew 213.4 ps, both corners | run 11, Gray-bus table |
+| Static IR drop | 2% per rail, 50 um bump feed points | VDD 1.55% (10.9 mV), VSS 1.94% (13.6 mV) | run 11, `signoff` ir |
+| Power | | 67.1 mW on the workload at 0.9042 ns | run 11, `signoff` power |
+| Routing, DRC, LVS | clean | pass (ASAP7 has no antenna rules) | run 11 |
+| Equivalence, final to synthesized | proved | pass | run 11 |
+| RTL against the final netlist | match | pass | run 11, `signoff` rtl |
+| Gate-level simulation | bench passes | pass | run 11 |
+| Crossings | every crossing has a scheme and its structure | pass | run 11, `signoff` crossings |
+| Scan chains | 8, within 10% | 8 chains of 2,220 to 2,222 flops, reordered by clock leaf after the tree; shift simulation passes on the routed netlist | run 11 |
+| Coverage | 90% of lines and branches | pass | run 11 |
+| Mutants | 85% of all, 70% of control | 90% of all, 85% of control | run 11 |
+| Restarts | equal frame-pulse latency, lane latency at most 70.53 ns | six restarts at 77 core cycles each, lane latency at most 51.011 ns, on RTL and the final netlist | run 11, restart table |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | every view built and read back | run 11, `make handoff` |
+| Die area | at most 48,170 um2 (locked goal) | 48,169 um2 (432.989 x 111.247 um) | run 11, `signoff` goals |
+| Cells | about 50,000 | 89,355 synthesized by the command's count (102,273 placed with the tree, repair and taps) | run 11; open against the requirement |
+| Hold buffers | | 5,636 (16,477 in run 10) | run 11, `make hold-buffers` |
 | NUM_COLUMNS | 6 to 10, nearest 50,000 cells | 6 (18 bins) | run 1 |
 | Starting utilization | 54% | 54.2% | run 9, utilization |
-| Final utilization | | 62.5% (cells, taps and macros over the core) | run 10, `signoff` figures |
-| SLVT share | at most 32% of cells | 21.3% (23,728 of 111,307 cells) | run 10, utilization |
-| Delay hypothesis rate | one every 9 core cycles | 9 | run 10, bench |
-| Lane latency | at most 70.53 ns | 51.0 ns | run 10, bench |
-| Frame-to-sample spread | 0 cycles | 0 | run 10, bench |
+| Final utilization | | 61.4% routed (cells, taps and macros over the core) | run 11, utilization |
+| SLVT share | at most 32% of cells | 23.3% (23,911 of 102,654 cells) | run 11, utilization |
+| Delay hypothesis rate | one every 9 core cycles | 9 | run 11, bench |
+| Lane latency | at most 70.53 ns | 51.0 ns | run 11, bench |
+| Frame-to-sample spread | 0 cycles | 0 | run 11, bench |
 
 Cells per unit at placement (run 5): combiner columns 8,439 to 8,569 each
 (51,112 in all), lag correlator centre 11,427, pre-compensation 9,322,
@@ -70,32 +72,38 @@ run from run 5 on uses that RTL. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit. The outline
 follows the synthesized area, which changed with run 9's synthesis: die
 432.989 x 111.247 um (48,169 um2), core 428.922 x 106.920 um (45,860 um2),
-utilization 54.2% at the floorplan (run 9) and 62.5% routed (run 10).
+utilization 54.2% at the floorplan (run 9). The die area is now also a
+locked goal of at most 48,170 um2.
 
 ## Status
 
 Closed: RTL of every unit at full size and its freeze, reference model and
-test cases, self-checking bench (eleven runs, all passing) with 100% line and
-branch coverage, constraints for the func and shift modes, the flow to a
-routed and streamed block with the team's floorplan, power grid, scan, clock
-tree and timing-repair hooks, `make signoff` from a clean checkout with the
-project's own checks, the sign-off record in `runs/signoff.csv`, CI. Since
-run 9 the crossings pass (each synchronizer's second stage follows its
-first stage in the scan chain), the clock slew misses fell from 111 to 27
-pins, and shift hold from -68.0 to -20.4 ps.
+test cases, self-checking bench with 100% line and branch coverage,
+constraints for the func and shift modes, the flow to a routed and streamed
+block with the team's floorplan, power grid, scan, clock tree and
+timing-repair hooks, `make signoff` with the project's own checks, the
+sign-off record in `runs/signoff.csv`, CI. Run 11 closed the clock slew
+(the leaf split takes the tree builder's dummy loads), the data slew (long
+nets buffered after global routing), the static drop (the first row above
+each macro bank gets its supply stacks; VDD 2.35% to 1.55%, maps in
+`doc/pictures/drop_run10_vdd.png` and `drop_run11_vdd.png`) and cut the hold
+buffers from 16,477 to 5,636 by reordering the scan chains by clock leaf.
+The Gray-bus table, the restart table, the pin map and the hand-off views
+(`make handoff`, also run by `make signoff`) are built and read back.
+Integration notes are in `doc/integration.rst`.
 
-Open, each in `signoff/pending` with its figure: func hold (-11.2 ps at FF
-on 7 endpoints) and shift hold (-20.4 ps at SS; the shift repair runs only
-on placement wires); clock slew on the three leaf nets that the leaf split
-skips because each carries the tree builder's dummy load inverter; static
-drop on VDD at 2.35%, up with the extra hold buffers; two data pins at
-0.3304 ns of slew; lane 2's mean 0.2 ps over its ceiling in the clock
-report. The cell count stays above the required 50,000, though the
-command's size check passes, so it is listed here only. The next steps are
-the dummy loads in the leaf split, a second shift-hold session after global
-routing, a smaller last padding buffer, and then a hold ECO on the routed
-database as a scripted stage (its detailed routing reached 32.8 GB in its
-first iteration on this block, run 10 record).
+Open, in `signoff/pending` with its figure: hold in both modes (func -4.0 ps
+at FF on 4 endpoints; shift -27.5 ps on the lane 0 and lane 3 data inputs
+and scan_in[5], where the shift sessions' input margins did not cover the
+drift to extracted wires). A hold ECO stage driven by sign-off's own slacks
+(`flow/eco/eco_hold.tcl`, `make final FLOW_ECO=1`) placed 96 delay buffers
+but its detailed routing stopped twice with DRT-1231, so it is off and the
+block above is the routed block without it. The clock report finds the core clock's sinks within 98.5 ps at the slow
+corner against 80 (78.5 ps in run 10); every mean and port offset passes. The cell
+count stays above the required 50,000, though the command's size check
+passes, so it is listed here only. Release 1.0 is not declared: it needs a
+`make signoff` from a clean checkout of the release commit with nothing
+open, which has not been run.
 
 ## Use
 
@@ -110,7 +118,10 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement |
 | `make cts route final` | clock tree, routing, fill and GDS |
-| `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, scan shift, Gray-bus table, clock report, clock-pin slew, utilization and SLVT share); summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
+| `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, scan shift, Gray-bus table, restart table, clock report, clock-pin slew, utilization and SLVT share, hand-off views), with a drop map of each rail; summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
+| `make handoff` | hand-off views in `build/handoff` from the routed block and sign-off's parasitics, each read back |
+| `make hold-buffers` | hold buffers of the routed block by what they feed |
+| `make pin-map` | the pin table by edge of the routed block |
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
-`doc/design_review.rst`; runs: `runs/runs.rst`.
+`doc/design_review.rst`, `doc/integration.rst`; runs: `runs/runs.rst`.

@@ -172,15 +172,10 @@ export ROUTE_MAX_WIRE_LENGTH   = 60
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 
-# Hold ECO on the routed block (flow/eco), one mode and corner a session,
-# each corner with its own libraries
-export ECO_CORNERS           = FF TT SS
-export ECO_LIBS_SS           = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export ECO_LIBS_TT           = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export ECO_LIBS_FF           = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Hold ECO on the routed block (flow/eco/eco_hold.tcl, make final FLOW_ECO=1):
+# endpoints under the margin in sign-off's slacks get delay buffers
 export ECO_HOLD_SLACK_MARGIN = 3
 export ECO_DELAY_CELL        = BUFx2_ASAP7_75t_R
-export ECO_ROUNDS            = 4
 
 # The kit ships no layout of the fakeram macros, so their cells in the GDS
 # stay empty

@@ -172,10 +172,22 @@ export ROUTE_MAX_WIRE_LENGTH   = 60
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 
-# Hold ECO on the routed block (flow/eco/eco_hold.tcl, make final FLOW_ECO=1):
+# Hold ECO on the routed block (flow/eco/eco_hold.tcl, with FLOW_ECO=1, the default):
 # endpoints under the margin in sign-off's slacks get delay buffers
 export ECO_HOLD_SLACK_MARGIN = 3
 export ECO_DELAY_CELL        = BUFx2_ASAP7_75t_R
+# Detailed routing runs again after a DRT-1231 stop, at most this often
+export ECO_ROUTE_ATTEMPTS    = 4
+
+# Clock window ECO (flow/eco/eco_clock.tcl), ahead of the hold ECO: tree
+# cells swapped between threshold variants until each balanced tree's sinks
+# lie within the target at the slow corner (the specification's 80 ps, less
+# 6 ps for the step from the flow's extraction to sign-off's), keeping a
+# setup reserve on the registers whose timing a swap spends
+export ECO_CLOCK_NAMES         = core_clk lane0_clk lane1_clk lane2_clk lane3_clk
+export ECO_CLOCK_WINDOW        = 74
+export ECO_CLOCK_SETUP_RESERVE = 10
+export ECO_CLOCK_ROUNDS        = 6
 
 # The kit ships no layout of the fakeram macros, so their cells in the GDS
 # stay empty

@@ -67,7 +67,8 @@ $(flow_stamps)/route: flow-inputs
 	    $(flow_dir)/shift_hold.tcl $(flow_root)/constraints/ashtabula_shift.sdc,Final)
 
 $(flow_stamps)/final: flow-inputs
-	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl $(flow_dir)/eco/eco_hold.tcl,)
+	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl $(flow_dir)/eco/eco_clock.tcl \
+	    $(flow_dir)/eco/eco_hold.tcl,)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -109,25 +110,35 @@ $(flow_results)/5_route.odb: $(flow_results)/4_cts.odb $(flow_stamps)/route
 	cp $(flow_results)/5_1_1_grt_shift.odb $(flow_results)/5_1_grt.odb
 	$(flow_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Fill, the final report with its 6_final.odb and the GDS from its DEF.
-# With FLOW_ECO=1, then the hold ECO: sign-off's slacks on that block, delay
-# buffers and an incremental route on 6_1_fill.odb (the block before the
-# ECO is kept as 6_1_0_pre_eco.odb, the ECO's database is 6_2_eco.odb), and
-# the final report and GDS again. The ECO is off by default: on run 11 its
-# detailed routing stopped twice with DRT-1231 (a pin without access point
-# on a net the ECO had not touched), after 10 and 48 minutes.
-FLOW_ECO        ?= 0
+# Fill, the final report with its 6_final.odb and the GDS from its DEF, then
+# the ECO stage on the routed block (FLOW_ECO=1, the default), each step with
+# its own database:
+#   6_1_0_pre_eco.odb  the block as routed
+#   6_1_1_clock.odb    clock window ECO: tree cells swapped between threshold
+#                      variants on the final report's parasitics, no wire
+#                      touched (flow/eco/eco_clock.tcl)
+#   6_2_eco.odb        hold ECO: sign-off's slacks of the block above
+#                      (`signoff run --only slack`), delay buffers and an
+#                      incremental route (flow/eco/eco_hold.tcl)
+# and the final report and GDS again after each. The ECO's detailed routing
+# peaks near 40 GB: nothing else routes beside it.
+FLOW_ECO        ?= 1
 flow_eco_slacks := $(flow_work)/eco/signoff
 
 $(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
 	$(flow_orfs) do-finish do-gds
 	if [ "$(FLOW_ECO)" = 1 ]; then \
-	    rm -rf $(flow_eco_slacks); \
+	    cp $(flow_results)/6_1_fill.odb $(flow_results)/6_1_0_pre_eco.odb && \
+	    ECO_CLOCK_INPUT=6_1_0_pre_eco ECO_CLOCK_OUTPUT=6_1_1_clock \
+	    ECO_CLOCK_SPEF=$(flow_results)/6_final.spef \
+	        $(call flow_run,$(flow_dir)/eco/eco_clock.tcl,6_1_1_clock) && \
+	    cp $(flow_results)/6_1_1_clock.odb $(flow_results)/6_1_fill.odb && \
+	    $(flow_orfs) do-6_report && \
+	    rm -rf $(flow_eco_slacks) && \
 	    cd $(flow_root) && { $(or $(SIGNOFF),signoff) run signoff/ashtabula.toml --only slack \
 	        --out $(flow_eco_slacks) -j $(or $(THREADS),8) > $(flow_work)/eco_slack.log 2>&1 || \
 	        grep -q -E '^SIGNOFF (FAIL|OPEN|PARTIAL)' $(flow_work)/eco_slack.log; } && \
-	    cp $(flow_results)/6_1_fill.odb $(flow_results)/6_1_0_pre_eco.odb && \
-	    ECO_SLACK_DIR=$(flow_eco_slacks) ECO_INPUT=6_1_0_pre_eco ECO_OUTPUT=6_2_eco \
+	    ECO_SLACK_DIR=$(flow_eco_slacks) ECO_INPUT=6_1_1_clock ECO_OUTPUT=6_2_eco \
 	        $(call flow_run,$(flow_dir)/eco/eco_hold.tcl,6_2_eco) && \
 	    cp $(flow_results)/6_2_eco.odb $(flow_results)/6_1_fill.odb && \
 	    $(flow_orfs) do-6_report do-gds || { rm -f $@; exit 1; }; \

@@ -52,8 +52,10 @@ foreach file $files {
         lassign $fields - delay_type check - slack endpoint start
         incr rows
         if {$delay_type eq "min" && $check eq "hold"} {
-            if {![dict exists $hold $endpoint] || $slack < [lindex [dict get $hold $endpoint] 0]} {
-                dict set hold $endpoint [list $slack $start $mode $corner]
+            # The worst slack of each endpoint at each corner, over both modes
+            if {![dict exists $hold $endpoint $corner] ||
+                $slack < [lindex [dict get $hold $endpoint $corner] 0]} {
+                dict set hold $endpoint $corner [list $slack $start $mode]
             }
         } elseif {$delay_type eq "max" && $check eq "setup"} {
             if {![dict exists $setup $endpoint] || $slack < [dict get $setup $endpoint]} {
@@ -71,10 +73,16 @@ puts "ECO read [dict size $hold] hold endpoints from [llength $files] slack tabl
 # ----------------------------------------------------------------------------
 # Repairs
 # ----------------------------------------------------------------------------
-# Buffers needed at an endpoint, or fewer where its setup slack is short
-proc buffers_needed {slack corner setup_slack} {
+# Buffers needed at an endpoint: enough at every corner where it misses,
+# or fewer where its setup slack is short
+proc buffers_needed {corners setup_slack} {
     upvar margin margin buffer_delay buffer_delay buffer_delay_max buffer_delay_max setup_reserve setup_reserve
-    set count [expr {int(ceil(($margin - $slack) / [dict get $buffer_delay $corner]))}]
+    set count 0
+    dict for {corner entry} $corners {
+        set slack [lindex $entry 0]
+        if {$slack >= $margin} continue
+        set count [expr {max($count, int(ceil(($margin - $slack) / [dict get $buffer_delay $corner])))}]
+    }
     set room  [expr {int(floor(($setup_slack - $setup_reserve) / $buffer_delay_max))}]
     return [list $count [expr {min($count, max($room, 0))}]]
 }
@@ -82,11 +90,18 @@ proc buffers_needed {slack corner setup_slack} {
 set port_needs [dict create]
 set pin_needs  [dict create]
 set short 0
-dict for {endpoint entry} $hold {
-    lassign $entry slack start mode corner
+dict for {endpoint corners} $hold {
+    # The worst corner names the start and the mode in the log
+    set worst ""
+    dict for {corner entry} $corners {
+        if {$worst eq "" || [lindex $entry 0] < [lindex $worst 0]} {
+            set worst [list {*}$entry $corner]
+        }
+    }
+    lassign $worst slack start mode corner
     if {$slack >= $margin} continue
     set setup_slack [expr {[dict exists $setup $endpoint] ? [dict get $setup $endpoint] : 1.0}]
-    lassign [buffers_needed $slack $corner $setup_slack] wanted count
+    lassign [buffers_needed $corners $setup_slack] wanted count
     if {$count < $wanted} {
         puts "ECO: $endpoint ($mode $corner, hold [format %.1f [expr {$slack * 1000}]] ps) takes $count of $wanted buffers, setup slack [format %.1f [expr {$setup_slack * 1000}]] ps"
         incr short
@@ -101,8 +116,10 @@ dict for {endpoint entry} $hold {
 }
 puts "ECO: [dict size $pin_needs] endpoints and [dict size $port_needs] input ports to repair, $short held back by setup"
 
-# Every edit from here on is tracked by the incremental global router
+# Every edit from here on is tracked by the incremental global router, on
+# the flow's routing layers
 remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 
 set old_cells [dict create]
@@ -159,12 +176,25 @@ puts "ECO: $inserted delay buffers"
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
+# The new cells keep one free site on each side. On run 11 the ECO's
+# detailed routing stopped twice with DRT-1231 (a pin without access point)
+# at a flop pin beside a new buffer: a cell that abuts a routed neighbour
+# can take the access points of that neighbour's pins.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $old_cells [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+if {[llength $new_cells] > 0} {
+    set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -176,52 +206,13 @@ check_placement -verbose
 # Route
 # ----------------------------------------------------------------------------
 # Nets that lost or gained a pin lose their wires and are routed again
-foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]]} continue
+foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
             lappend touched [[$iterm getNet] getName]
         }
     }
 }
-# The neighbours of each new cell lose their wires too. On run 11 the ECO's
-# detailed routing stopped with DRT-1231 at the SE pin of a flop beside a new
-# buffer, on a net that the ECO had not touched.
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set bin   [expr {5 * [$block getDbUnitsPerMicron]}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
-        for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
-            if {![dict exists $bins "$i,$j"]} continue
-            foreach other [dict get $bins "$i,$j"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
-                    [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                        lappend touched [$net getName]
-                        incr neighbours
-                    }
-                }
-            }
-        }
-    }
-}
-
 set touched [lsort -unique $touched]
 foreach net_name $touched {
     set wire [[$block findNet $net_name] getWire]
@@ -232,8 +223,47 @@ foreach net_name $touched {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 puts "ECO: [llength $touched] nets routed again"
 
+# Should the router still stop with DRT-1231 on a pin, the net on that pin
+# loses its wires too, and the router runs again; the router writes nothing to the database before it
+# ends, so each attempt starts from the same wires.
+set attempts $::env(ECO_ROUTE_ATTEMPTS)
 if {$inserted > 0} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        # The Tcl error carries only the message's code: the router's output
+        # goes to the log and to a string, which names the pin
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {![regexp {DRT-1231} $message]} {
+            error "ECO route stopped: $message"
+        }
+        if {$attempt >= $attempts} {
+            error "ECO route stopped with DRT-1231 in each of $attempts attempts"
+        }
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+            error "ECO route stopped with DRT-1231 and no pin name could be read from its output"
+        }
+        # The router prints the database name, brackets escaped as stored
+        # Instance names hold slashes of their own: the pin is after the last
+        set split [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$split + 1}] end]] eq "NULL"} {
+            error "ECO route: DRT-1231 names $pin_name, which the database does not hold"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "ECO route: DRT-1231 names $pin_name, which has no net"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set freed [$net getName]
+        puts "ECO: attempt $attempt stopped with DRT-1231 at $pin_name; its net $freed loses its wires"
+    }
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
         error "ECO route left $violations routing violations"

@@ -189,6 +189,12 @@ export ECO_CLOCK_WINDOW        = 74
 export ECO_CLOCK_SETUP_RESERVE = 10
 export ECO_CLOCK_ROUNDS        = 6
 
+# Last hold misses after the hold ECO (flow/eco/eco_hold_swap.tcl): the cell
+# that launches each path under the margin in sign-off's slacks goes one
+# threshold step slower where its paths keep the setup reserve (ps)
+export ECO_SWAP_MARGIN         = 2
+export ECO_SWAP_SETUP_RESERVE  = 10
+
 # The kit ships no layout of the fakeram macros, so their cells in the GDS
 # stay empty
 export GDS_ALLOW_EMPTY        = fakeram.*

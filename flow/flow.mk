@@ -68,7 +68,7 @@ $(flow_stamps)/route: flow-inputs
 
 $(flow_stamps)/final: flow-inputs
 	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl $(flow_dir)/eco/eco_clock.tcl \
-	    $(flow_dir)/eco/eco_hold.tcl,)
+	    $(flow_dir)/eco/eco_hold.tcl $(flow_dir)/eco/eco_hold_swap.tcl,)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -120,10 +120,18 @@ $(flow_results)/5_route.odb: $(flow_results)/4_cts.odb $(flow_stamps)/route
 #   6_2_eco.odb        hold ECO: sign-off's slacks of the block above
 #                      (`signoff run --only slack`), delay buffers and an
 #                      incremental route (flow/eco/eco_hold.tcl)
-# and the final report and GDS again after each. The ECO's detailed routing
-# peaks near 40 GB: nothing else routes beside it.
-FLOW_ECO        ?= 1
-flow_eco_slacks := $(flow_work)/eco/signoff
+#   6_3_swap.odb       last hold misses: sign-off's slacks again, the cells
+#                      that launch the paths one threshold step slower, no
+#                      wire touched (flow/eco/eco_hold_swap.tcl)
+# with the final report after each and the GDS at the end. The ECO's
+# detailed routing peaks near 40 GB: nothing else routes beside it.
+FLOW_ECO ?= 1
+
+# Sign-off's slacks of the current 6_final.odb: $(1) the output folder,
+# $(2) the log. An open verdict is what the ECO expects.
+flow_eco_slack = rm -rf $(1) && { (cd $(flow_root) && $(or $(SIGNOFF),signoff) run signoff/ashtabula.toml \
+                     --only slack --out $(1) -j $(or $(THREADS),8)) > $(2) 2>&1 || \
+                     grep -q -E '^SIGNOFF (FAIL|OPEN|PARTIAL)' $(2); }
 
 $(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
 	$(flow_orfs) do-finish do-gds
@@ -134,13 +142,16 @@ $(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
 	        $(call flow_run,$(flow_dir)/eco/eco_clock.tcl,6_1_1_clock) && \
 	    cp $(flow_results)/6_1_1_clock.odb $(flow_results)/6_1_fill.odb && \
 	    $(flow_orfs) do-6_report && \
-	    rm -rf $(flow_eco_slacks) && \
-	    cd $(flow_root) && { $(or $(SIGNOFF),signoff) run signoff/ashtabula.toml --only slack \
-	        --out $(flow_eco_slacks) -j $(or $(THREADS),8) > $(flow_work)/eco_slack.log 2>&1 || \
-	        grep -q -E '^SIGNOFF (FAIL|OPEN|PARTIAL)' $(flow_work)/eco_slack.log; } && \
-	    ECO_SLACK_DIR=$(flow_eco_slacks) ECO_INPUT=6_1_1_clock ECO_OUTPUT=6_2_eco \
+	    $(call flow_eco_slack,$(flow_work)/eco/signoff,$(flow_work)/eco_slack.log) && \
+	    ECO_SLACK_DIR=$(flow_work)/eco/signoff ECO_INPUT=6_1_1_clock ECO_OUTPUT=6_2_eco \
 	        $(call flow_run,$(flow_dir)/eco/eco_hold.tcl,6_2_eco) && \
 	    cp $(flow_results)/6_2_eco.odb $(flow_results)/6_1_fill.odb && \
+	    $(flow_orfs) do-6_report && \
+	    $(call flow_eco_slack,$(flow_work)/eco/signoff_hold,$(flow_work)/eco_slack_hold.log) && \
+	    ECO_SLACK_DIR=$(flow_work)/eco/signoff_hold ECO_SWAP_INPUT=6_2_eco ECO_SWAP_OUTPUT=6_3_swap \
+	    ECO_SWAP_SPEF=$(flow_results)/6_final.spef \
+	        $(call flow_run,$(flow_dir)/eco/eco_hold_swap.tcl,6_3_swap) && \
+	    cp $(flow_results)/6_3_swap.odb $(flow_results)/6_1_fill.odb && \
 	    $(flow_orfs) do-6_report do-gds || { rm -f $@; exit 1; }; \
 	fi
 

@@ -176,7 +176,10 @@ export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 # endpoints under the margin in sign-off's slacks get delay buffers
 export ECO_HOLD_SLACK_MARGIN = 3
 export ECO_DELAY_CELL        = BUFx2_ASAP7_75t_R
-# Detailed routing runs again after a DRT-1231 stop, at most this often
+# Every wire is routed again from the guides (all), or the touched nets only
+# (touched); and detailed routing runs again after a DRT-1231 stop, at most
+# this often
+export ECO_ROUTE_SCOPE       = all
 export ECO_ROUTE_ATTEMPTS    = 4
 
 # Clock window ECO (flow/eco/eco_clock.tcl), ahead of the hold ECO: tree

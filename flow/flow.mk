@@ -118,13 +118,15 @@ $(flow_results)/5_route.odb: $(flow_results)/4_cts.odb $(flow_stamps)/route
 #                      variants on the final report's parasitics, no wire
 #                      touched (flow/eco/eco_clock.tcl)
 #   6_2_eco.odb        hold ECO: sign-off's slacks of the block above
-#                      (`signoff run --only slack`), delay buffers and an
-#                      incremental route (flow/eco/eco_hold.tcl)
+#                      (`signoff run --only slack`), delay buffers, and
+#                      detailed routing again from the global route's guides
+#                      (flow/eco/eco_hold.tcl)
 #   6_3_swap.odb       last hold misses: sign-off's slacks again, the cells
 #                      that launch the paths one threshold step slower, no
 #                      wire touched (flow/eco/eco_hold_swap.tcl)
 # with the final report after each and the GDS at the end. The ECO's
-# detailed routing peaks near 40 GB: nothing else routes beside it.
+# detailed routing takes about as long as the route stage's and peaks near
+# 40 GB: nothing else routes beside it.
 FLOW_ECO ?= 1
 
 # Sign-off's slacks of the current 6_final.odb: $(1) the output folder,

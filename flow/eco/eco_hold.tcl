@@ -221,6 +221,25 @@ foreach net_name $touched {
     }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# With ECO_ROUTE_SCOPE=all every signal and clock wire goes and the guides
+# stay, so that detailed routing starts as in the route stage. On run 11's
+# block the touched nets alone were routed again in three attempts, and each
+# stopped with DRT-1231 at a pin far from any new cell (repetition/r_x1[6]/SE
+# twice, correlator/energy_ring[204]/SI): on a routed block the router finds
+# no access point where other nets' wires already cover them.
+if {$::env(ECO_ROUTE_SCOPE) eq "all"} {
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        lappend touched [$net getName]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+} elseif {$::env(ECO_ROUTE_SCOPE) ne "touched"} {
+    error "ECO_ROUTE_SCOPE is '$::env(ECO_ROUTE_SCOPE)', not all or touched"
+}
 puts "ECO: [llength $touched] nets routed again"
 
 # Should the router still stop with DRT-1231 on a pin, the net on that pin

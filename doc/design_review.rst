@@ -101,7 +101,9 @@ planned has not been run yet; none is left.
        branches balanced.
      - the clock report script after routing, both corners, run 11: every
        mean from 342.3 to 349.4 ps and every port offset pass; the core
-       clock's window of 98.5 ps at the slow corner misses its 80 ps (open)
+       clock's window of 98.5 ps at the slow corner misses its 80 ps;
+       run 12's clock window ECO on that block: 71.5 ps at the slow corner,
+       58.5 ps at the fast corner, clock report passes
    * - R8
      - A combiner column cannot rotate a 25-bit lag sum in one 0.9042 ns
        stage at the slow corner, and its cell count was half the real one.

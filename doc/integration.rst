@@ -7,7 +7,11 @@ routed block built from the flow inputs of commit 2cbeb50, unless a table
 says otherwise. Run 11 ended with hold open in both modes (func -4.0 ps at FF
 on 4 endpoints, shift -27.5 ps on lane 0 and lane 3 data inputs and
 scan_in[5]) and with the core clock's window at 98.5 ps against 80 ps at the
-slow corner. Every other sign-off check passes.
+slow corner. Every other sign-off check passes. Run 12, the flow's ECO
+stage on the same routed block, is not finished: after its clock window step
+the core clock's window reads 71.5 ps at the slow corner and 58.5 ps at the
+fast corner, every other clock figure as below, and its hold step is
+running. The views and tables in these notes are run 11's.
 
 
 1. Block

@@ -902,8 +902,9 @@ placement was meant to protect, as given in that run's record: setup at the
 slow corner (+8.9 ps), the port registers' offsets from the mean arrival
 (27.3 ps for the core, at most 17.3 ps for the lanes), the Gray-bus table
 (longest bit 327.4 ps, largest skew 213.4 ps) and the lane latency
-(51.0 ns). The core clock's window (98.5 ps against 80 ps) misses in that
-run; the miss came with the run's leaf split and is open.
+(51.0 ns). The core clock's window (98.5 ps against 80 ps) missed in that
+run, from the run's leaf split; the ECO stage of run 12 brings it to 71.5 ps
+(section 11.3).
 
 11.3 Clock trees
 ----------------
@@ -929,6 +930,21 @@ Hold uncertainty           10 ps
 Each lane tree stays inside its receiver. The SRAM clock gates are joined to
 the register tree after clock tree synthesis. Flops and clock buffers take LVT
 first, so that SLVT, held to 32% of all cells, is spent on data paths.
+
+Leaves that the tree builder spreads over more than 30 um are split after the
+tree stage into groups of at most 20 um, each behind a BUFx12 at its centre.
+The split adds one buffer stage to those leaves and to no others. In run 11
+the sinks behind it were the latest of the core tree, at 389 to 409 ps at the
+slow corner, and the correlator's gated hold and divider branches were the
+earliest, at 310 to 329 ps, so that the window read 98.5 ps. The flow's ECO
+stage closes the window on the routed block without touching a wire. A tree
+buffer or clock gate above late sinks only goes one threshold step faster, and
+one above early sinks only one step slower, in rounds on the flow's own
+extraction until the window is at most 74 ps. A cell is taken only where none
+of its sinks would leave the window on the other side and where the registers
+whose timing the move spends keep 10 ps of setup slack. In run 12 it swapped
+20 cells, 12 of them to SLVT and 8 to RVT, and the window read 71.5 ps on
+sign-off's extraction.
 
 The budgets that follow from these figures are given in the following table.
 

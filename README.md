@@ -14,23 +14,25 @@ port. It is one flat block in ASAP7 at a 1105.92 MHz core clock.
 The block is not signed off. `make signoff SIGNOFF_AFTER= SIGNOFF_ARGS=--record`
 last ran in the working tree on the routed block of run 11, whose flow ran
 on the inputs of commit 2cbeb50 (synthesis reused from run 10 by its content
-stamp, every later stage run again, the final stage without the hold ECO,
-which is off by default). `signoff run` gave SIGNOFF FAIL with 24 checks
-passing: slack is open (hold in both modes), and ir, clocks and electrical,
-which missed in run 10, failed only because their run 10 rows were still in
-`signoff/pending` with nothing failing under them. Those rows are removed. The own checks pass except the clock
-report, whose core-clock window is open. Figures are from run 11 unless the row
-says otherwise; the last full run from a clean checkout is run 9 (commit
+stamp, every later stage run again, the final stage without any ECO).
+`signoff run` gave SIGNOFF FAIL with 24 checks passing: slack is open (hold
+in both modes), and ir, clocks and electrical failed only on stale pending
+rows, since removed. Run 12 is the flow's new ECO stage (commits 398211d to
+4c5f02a) on that routed block. Its clock window step closed the core clock's
+window (98.5 to 71.5 ps at the slow corner on sign-off's extraction); its
+hold step, with every wire routed again, is not finished, and run 12 has no
+full `signoff run` yet. Figures are from run 11 unless the row says
+otherwise; the last full run from a clean checkout is run 9 (commit
 8086f5e).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Setup, func | no negative slack | +8.9 ps at SS | run 11, `signoff` slack |
-| Hold, func | no negative slack | -4.0 ps at FF on 4 endpoints | run 11, `signoff` slack; open |
+| Hold, func | no negative slack | -4.0 ps at FF on 4 endpoints (-3.9 ps on 3 after the clock ECO) | run 11 and run 12, `signoff` slack; open |
 | Setup, shift | no negative slack | +843.5 ps at SS | run 11, `signoff` slack |
 | Hold, shift | no negative slack | -22.2 ps at SS on 615 endpoints, -27.5 ps at TT, -27.4 ps at FF (lane 0 and 3 inputs, scan_in[5]) | run 11, `signoff` slack; open |
 | Core clock insertion | 335-365 ps mean at SS | 348.9 ps | run 11, clock report on extracted parasitics |
-| Core clock window | 80 ps | 98.5 ps at SS, 67.9 ps at FF | run 11, clock report; open |
+| Core clock window | 80 ps | 71.5 ps at SS, 58.5 ps at FF (98.5 and 67.9 ps in run 11) | run 12 after the clock ECO, clock report on sign-off's extraction |
 | Port registers | within 30 ps of the mean | core 27.3 ps, lanes 4.8 to 17.3 ps at SS | run 11, clock report |
 | Lane clock insertion | 335-365 ps mean at SS | 347.4, 347.1, 342.3, 349.4 ps (lanes 0 to 3) | run 11, clock report |
 | Clock slew | 60 ps at TT (`signoff`) | no register clock pin over | run 11, `signoff` clocks |
@@ -92,18 +94,23 @@ The Gray-bus table, the restart table, the pin map and the hand-off views
 (`make handoff`, also run by `make signoff`) are built and read back.
 Integration notes are in `doc/integration.rst`.
 
-Open, in `signoff/pending` with its figure: hold in both modes (func -4.0 ps
-at FF on 4 endpoints; shift -27.5 ps on the lane 0 and lane 3 data inputs
-and scan_in[5], where the shift sessions' input margins did not cover the
-drift to extracted wires). A hold ECO stage driven by sign-off's own slacks
-(`flow/eco/eco_hold.tcl`, `make final FLOW_ECO=1`) placed 96 delay buffers
-but its detailed routing stopped twice with DRT-1231, so it is off and the
-block above is the routed block without it. The clock report finds the core clock's sinks within 98.5 ps at the slow
-corner against 80 (78.5 ps in run 10); every mean and port offset passes. The cell
-count stays above the required 50,000, though the command's size check
-passes, so it is listed here only. Release 1.0 is not declared: it needs a
-`make signoff` from a clean checkout of the release commit with nothing
-open, which has not been run.
+Run 12 (the ECO stage on run 11's routed block) closed the core clock's
+window by swapping 20 tree buffers between threshold variants, without
+touching a wire: 71.5 ps at the slow corner against 80, on sign-off's
+extraction, with setup unchanged at +8.9 ps.
+
+Open, in `signoff/pending` with its figure: hold in both modes (after the
+clock ECO, func -3.9 ps at FF on 3 endpoints; shift -27.9 ps on the lane 0
+and lane 3 data inputs and scan_in[5], where sign-off's input reference sits
+in another clock tree than the flow's and the path gets no common-path
+credit). The hold ECO (`flow/eco/eco_hold.tcl`, part of `make final`) places
+115 delay buffers from sign-off's own slacks; routing only the touched nets
+stopped with DRT-1231 in each of three attempts, so it now routes every wire
+again from the guides, a run that takes as long as the route stage and had
+not finished when this was written. The cell count stays above the required
+50,000, though the command's size check passes, so it is listed here only.
+Release 1.0 is not declared: it needs a `make signoff` from a clean checkout
+of the release commit with nothing open, which has not been run.
 
 ## Use
 
@@ -117,7 +124,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make bench` | sign-off function checks alone |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement |
-| `make cts route final` | clock tree, routing, fill and GDS |
+| `make cts route final` | clock tree, routing, fill, the ECO stage (clock window swaps, hold buffers with detailed routing again, swaps for the last hold misses; `FLOW_ECO=0` leaves it out) and GDS |
 | `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, scan shift, Gray-bus table, restart table, clock report, clock-pin slew, utilization and SLVT share, hand-off views), with a drop map of each rail; summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
 | `make handoff` | hand-off views in `build/handoff` from the routed block and sign-off's parasitics, each read back |
 | `make hold-buffers` | hold buffers of the routed block by what they feed |

@@ -64,8 +64,8 @@ planned has not been run yet; none is left.
      - restart: six restarts with the last lane's phase drawn at random, the
        others 0 to 4 words ahead, input delays of 2 and 14 ns, and a 15-point
        phase sweep. Lane latency at most 66.3 ns, spread 0 cycles. Gray-bus
-       table from extracted parasitics, run 11: longest bit 327.4 ps, largest
-       skew 213.4 ps at both corners, pass; restart table, run 11: 77 cycles
+       table from extracted parasitics, run 12: longest bit 326.5 ps, largest
+       skew 212.9 ps at both corners, pass; restart table, run 12: 77 cycles
        at every restart on RTL and the final netlist, pass
    * - R5
      - A core reset alone after an odd number of accesses clears the
@@ -89,8 +89,8 @@ planned has not been run yet; none is left.
      - serious
      - Each SRAM wrapper gates its macro's clock, enabled only in a cycle that
        reads or writes.
-     - signoff power and ir on the routed database, run 11: 67.1 mW with
-       the macros at 18.0 mW, drop VDD 1.55%, VSS 1.94%, pass
+     - signoff power and ir on the routed database, run 12: 67.1 mW with
+       the macros at 18.0 mW, drop VDD 1.56%, VSS 1.94%, pass
    * - R7
      - The 350 ps insertion was planned as a ceiling. A shorter tree takes
        budget from rpt_ready and hold from the baseband, which sign-off does
@@ -99,11 +99,10 @@ planned has not been run yet; none is left.
      - Mean arrival 335 to 365 ps at the slow corner for the core and lane
        trees, 80 ps windows, port registers within 30 ps of the mean, gated
        branches balanced.
-     - the clock report script after routing, both corners, run 11: every
-       mean from 342.3 to 349.4 ps and every port offset pass; the core
-       clock's window of 98.5 ps at the slow corner misses its 80 ps;
-       run 12's clock window ECO on that block: 71.5 ps at the slow corner,
-       58.5 ps at the fast corner, clock report passes
+     - the clock report script after routing, both corners, run 12: every
+       mean from 342.3 to 349.7 ps, every port offset and every window pass
+       (core 72.3 ps at the slow corner, after the ECO stage's threshold
+       swaps; 98.5 ps in run 11)
    * - R8
      - A combiner column cannot rotate a 25-bit lag sum in one 0.9042 ns
        stage at the slow corner, and its cell count was half the real one.

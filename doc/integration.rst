@@ -2,16 +2,13 @@
 Ashtabula integration notes
 =============================
 
-The block is not signed off. The figures in these notes are from run 11, the
-routed block built from the flow inputs of commit 2cbeb50, unless a table
-says otherwise. Run 11 ended with hold open in both modes (func -4.0 ps at FF
-on 4 endpoints, shift -27.5 ps on lane 0 and lane 3 data inputs and
-scan_in[5]) and with the core clock's window at 98.5 ps against 80 ps at the
-slow corner. Every other sign-off check passes. Run 12, the flow's ECO
-stage on the same routed block, is not finished: after its clock window step
-the core clock's window reads 71.5 ps at the slow corner and 58.5 ps at the
-fast corner, every other clock figure as below, and its hold step is
-running. The views and tables in these notes are run 11's.
+The block is signed off on run 12: the routed block of run 11 (flow inputs
+of commit 2cbeb50) with the flow's ECO stage of commits 398211d to 4c5f02a,
+which swapped 20 clock tree cells between threshold variants, added 115
+delay buffers (chains on 66 input ports and on 27 register inputs) with every
+wire routed again, and made three lane 2 buffer words one threshold step
+slower. ``signoff run`` gave SIGNOFF PASS in both modes. The figures in
+these notes are from run 12 unless a table says otherwise.
 
 
 1. Block
@@ -27,9 +24,9 @@ outline is frozen at a die of 432.989 by 111.247 um (48,169 um2), a 4:1 strip
 that stands between the SerDes PCS to the north and the uplink baseband to the
 south. The core is 428.922 by 106.920 um, with its lower left corner at
 (2.052, 2.160) um. Signals route on M2 to M7, so M7 is the top signal layer.
-M8 and M9 carry only the supply mesh, and the supply pins are on M9. Run 11
-placed 102,654 cells, taps and repair buffers included, and routed 7,208 um of
-signal wire on M7 and none on M8 or M9.
+M8 and M9 carry only the supply mesh, and the supply pins are on M9. Run 12
+placed 102,769 cells, taps, repair and ECO buffers included, and routed
+7,203 um of signal wire on M7 and none on M8 or M9.
 
 
 2. Pin map
@@ -107,7 +104,7 @@ VSS  M9     69      2.000       y 2.151 to 109.089  x 3.552 to 425.152  6.200
 
 Both tables are the output of ``make pin-map``, which runs
 ``scripts/pin_map.tcl`` on the routed database and writes them to
-``build/notes/pin_map.rst``. Run 11's routed database gives the same tables. The script fails, and writes no table, when a
+``build/notes/pin_map.rst``. Run 11's routed database gave these tables, and run 12's ECO stage moves no pin. The script fails, and writes no table, when a
 signal port has no pin shape, when a shape does not lie inside the die on
 exactly one edge, when a signal pin is above M7, or when the supply pins are
 not VDD and VSS on M9. ``make pin-map-demo`` moves one pin 5 um off the south
@@ -128,7 +125,7 @@ specification sets the mean arrival of the core and lane trees at 335 to
 within an 80 ps window, and the registers on port paths within 30 ps of the
 mean.
 
-The run 11 figures are given in the following table. They are from the
+The run 12 figures are given in the following table. They are from the
 project's clock report (``make clock-report`` within ``make signoff``) on the
 extracted parasitics of the slow corner (SS) and the fast corner (FF). The
 insertion delay is the mean arrival at the register and SRAM clock pins,
@@ -140,18 +137,19 @@ largest distance of a register on a port path from the mean.
 Clock      Frequency    Sinks   Mean SS  Window SS  Offset SS  Mean FF  Window FF  Offset FF
                                 (ps)     (ps)       (ps)       (ps)     (ps)       (ps)
 =========  ===========  ======  =======  =========  =========  =======  =========  =========
-core_clk   1105.92 MHz  15,500  348.9    98.5       27.3       215.3    67.9       19.1
-lane0_clk  30.72 MHz    560     347.4    7.3        4.8        203.5    5.2        3.1
-lane1_clk  30.72 MHz    561     347.1    24.6       17.3       203.9    13.2       9.0
-lane2_clk  30.72 MHz    562     342.3    37.3       11.6       203.3    21.7       2.7
-lane3_clk  30.72 MHz    560     349.4    24.4       11.4       206.3    14.1       6.8
-apb_clk    100 MHz      90      349.6    2.4        1.5        204.1    2.7        1.7
+core_clk   1105.92 MHz  15,500  349.0    72.3       27.7       215.5    59.3       19.3
+lane0_clk  30.72 MHz    560     347.6    7.2        4.8        203.7    5.1        3.1
+lane1_clk  30.72 MHz    561     347.5    24.3       16.7       204.1    13.0       8.4
+lane2_clk  30.72 MHz    562     342.3    36.8       11.4       203.3    21.2       2.3
+lane3_clk  30.72 MHz    560     349.0    24.6       10.8       206.1    14.3       6.4
+apb_clk    100 MHz      90      349.7    2.5        1.5        204.1    2.9        1.7
 =========  ===========  ======  =======  =========  =========  =======  =========  =========
 
-The core clock's window of 98.5 ps at the slow corner is over its 80 ps, and
-the clock report fails on that figure alone. The apb_clk tree has no
-insertion target. No register clock pin is over sign-off's 60 ps slew limit
-at the typical corner (worst 31.7 ps).
+Every figure meets its target. The core clock's window was 98.5 ps at the
+slow corner in run 11, and the ECO stage's threshold swaps of 20 tree cells
+brought it to 72.3 ps. The apb_clk tree has no insertion target. No register
+clock pin is over sign-off's 60 ps slew limit at the typical corner (worst
+29.3 ps).
 
 
 4. Port budgets
@@ -162,8 +160,8 @@ Every input is driven by a BUFx4_ASAP7_75t_R (pin Y) and every output drives
 port, because the PCS launches data and clock together, so the lane tree's
 insertion lies inside the block's share. Every other budget counts from the
 mean clock arrival at the block's registers at each corner. Sign-off computes
-that mean itself, and in run 11 it read 348.9 ps for core_clk, 351.5 ps for
-apb_clk and 348.6 ps for scan_clk at SS, and 215.3, 204.3 and 213.9 ps at FF.
+that mean itself, and in run 12 it read 349.0 ps for core_clk, 351.5 ps for
+apb_clk and 348.8 ps for scan_clk at SS, and 215.5, 204.3 and 214.0 ps at FF.
 
 The budgets of the functional mode (``func``) are given in the following
 table, from the constraints of that mode and the sign-off configuration.
@@ -305,96 +303,96 @@ synchronizer flop's D pin, and the bits of one bus at 250 ps of skew. The skew
 of a bus is the latest late arrival minus the earliest early arrival at its D
 pins after one launching edge.
 
-The delays of run 11 are given below, as ``make gray-table`` wrote them within
-``make signoff`` on the extracted parasitics of run 11 (flow inputs of commit
-2cbeb50). The longest bit delay is 327.4 ps and the largest bus skew
-213.4 ps, both within their bounds at both corners. The following table gives, at each corner, the delay of every Gray pointer
+The delays of run 12 are given below, as ``make gray-table`` wrote them on
+the extracted parasitics of sign-off's run on run 12's final block (commit
+4c5f02a). The longest bit delay is 326.5 ps and the largest bus skew
+212.9 ps, both within their bounds at both corners. The following table gives, at each corner, the delay of every Gray pointer
 bit from the clock pin of its launching register to the D pin of its first
 synchronizer flop (late arrivals), against 600 ps.
 
 ============  ===  ======  =================================================  ================================================================  ==========  ======
 Bus           Bit  Corner  Launching register                                 First synchronizer flop                                           Delay (ps)  Result
 ============  ===  ======  =================================================  ================================================================  ==========  ======
-lane 0 write  0    slow    ``g_lane[0].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  209.0       pass
-lane 0 write  0    fast    ``g_lane[0].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  99.9        pass
-lane 0 write  1    slow    ``g_lane[0].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  208.3       pass
+lane 0 write  0    slow    ``g_lane[0].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  208.2       pass
+lane 0 write  0    fast    ``g_lane[0].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  99.6        pass
+lane 0 write  1    slow    ``g_lane[0].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  208.1       pass
 lane 0 write  1    fast    ``g_lane[0].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  99.4        pass
-lane 0 write  2    slow    ``g_lane[0].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  211.4       pass
-lane 0 write  2    fast    ``g_lane[0].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  100.7       pass
-lane 0 write  3    slow    ``g_lane[0].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  215.1       pass
-lane 0 write  3    fast    ``g_lane[0].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  102.7       pass
-lane 0 write  4    slow    ``g_lane[0].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  214.6       pass
-lane 0 write  4    fast    ``g_lane[0].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  102.6       pass
-lane 1 write  0    slow    ``g_lane[1].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  216.9       pass
-lane 1 write  0    fast    ``g_lane[1].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  103.6       pass
-lane 1 write  1    slow    ``g_lane[1].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  210.0       pass
-lane 1 write  1    fast    ``g_lane[1].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  100.4       pass
-lane 1 write  2    slow    ``g_lane[1].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  221.4       pass
-lane 1 write  2    fast    ``g_lane[1].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  105.4       pass
-lane 1 write  3    slow    ``g_lane[1].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  213.7       pass
-lane 1 write  3    fast    ``g_lane[1].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  102.3       pass
-lane 1 write  4    slow    ``g_lane[1].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  216.0       pass
-lane 1 write  4    fast    ``g_lane[1].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  103.7       pass
-lane 2 write  0    slow    ``g_lane[2].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  322.0       pass
-lane 2 write  0    fast    ``g_lane[2].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  150.4       pass
-lane 2 write  1    slow    ``g_lane[2].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  322.1       pass
-lane 2 write  1    fast    ``g_lane[2].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  150.3       pass
-lane 2 write  2    slow    ``g_lane[2].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  327.4       pass
-lane 2 write  2    fast    ``g_lane[2].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  152.5       pass
-lane 2 write  3    slow    ``g_lane[2].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  218.9       pass
-lane 2 write  3    fast    ``g_lane[2].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  104.4       pass
-lane 2 write  4    slow    ``g_lane[2].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  212.6       pass
-lane 2 write  4    fast    ``g_lane[2].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  101.5       pass
-lane 3 write  0    slow    ``g_lane[3].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  213.3       pass
+lane 0 write  2    slow    ``g_lane[0].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  212.1       pass
+lane 0 write  2    fast    ``g_lane[0].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  101.0       pass
+lane 0 write  3    slow    ``g_lane[0].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  214.0       pass
+lane 0 write  3    fast    ``g_lane[0].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  102.2       pass
+lane 0 write  4    slow    ``g_lane[0].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  214.8       pass
+lane 0 write  4    fast    ``g_lane[0].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  102.7       pass
+lane 1 write  0    slow    ``g_lane[1].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  216.3       pass
+lane 1 write  0    fast    ``g_lane[1].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  103.3       pass
+lane 1 write  1    slow    ``g_lane[1].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  209.8       pass
+lane 1 write  1    fast    ``g_lane[1].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  100.3       pass
+lane 1 write  2    slow    ``g_lane[1].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  222.1       pass
+lane 1 write  2    fast    ``g_lane[1].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  105.7       pass
+lane 1 write  3    slow    ``g_lane[1].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  214.0       pass
+lane 1 write  3    fast    ``g_lane[1].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  102.4       pass
+lane 1 write  4    slow    ``g_lane[1].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  216.1       pass
+lane 1 write  4    fast    ``g_lane[1].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  103.8       pass
+lane 2 write  0    slow    ``g_lane[2].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  322.2       pass
+lane 2 write  0    fast    ``g_lane[2].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  150.5       pass
+lane 2 write  1    slow    ``g_lane[2].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  322.2       pass
+lane 2 write  1    fast    ``g_lane[2].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  150.4       pass
+lane 2 write  2    slow    ``g_lane[2].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  326.5       pass
+lane 2 write  2    fast    ``g_lane[2].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  152.1       pass
+lane 2 write  3    slow    ``g_lane[2].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  219.2       pass
+lane 2 write  3    fast    ``g_lane[2].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  104.5       pass
+lane 2 write  4    slow    ``g_lane[2].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  212.4       pass
+lane 2 write  4    fast    ``g_lane[2].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  101.4       pass
+lane 3 write  0    slow    ``g_lane[3].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  213.4       pass
 lane 3 write  0    fast    ``g_lane[3].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  101.9       pass
-lane 3 write  1    slow    ``g_lane[3].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  230.1       pass
+lane 3 write  1    slow    ``g_lane[3].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  230.2       pass
 lane 3 write  1    fast    ``g_lane[3].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  109.8       pass
-lane 3 write  2    slow    ``g_lane[3].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  220.1       pass
-lane 3 write  2    fast    ``g_lane[3].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  104.6       pass
-lane 3 write  3    slow    ``g_lane[3].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  231.2       pass
-lane 3 write  3    fast    ``g_lane[3].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  110.3       pass
-lane 3 write  4    slow    ``g_lane[3].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  226.5       pass
-lane 3 write  4    fast    ``g_lane[3].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  108.0       pass
-lane 0 read   0    slow    ``g_lane[0].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   102.6       pass
-lane 0 read   0    fast    ``g_lane[0].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   52.2        pass
-lane 0 read   1    slow    ``g_lane[0].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   101.3       pass
-lane 0 read   1    fast    ``g_lane[0].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   52.0        pass
-lane 0 read   2    slow    ``g_lane[0].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   108.5       pass
-lane 0 read   2    fast    ``g_lane[0].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   55.2        pass
-lane 0 read   3    slow    ``g_lane[0].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   107.2       pass
-lane 0 read   3    fast    ``g_lane[0].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   54.7        pass
-lane 0 read   4    slow    ``g_lane[0].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   101.4       pass
-lane 0 read   4    fast    ``g_lane[0].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   52.2        pass
-lane 1 read   0    slow    ``g_lane[1].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   98.3        pass
-lane 1 read   0    fast    ``g_lane[1].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   50.2        pass
+lane 3 write  2    slow    ``g_lane[3].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  218.4       pass
+lane 3 write  2    fast    ``g_lane[3].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  103.8       pass
+lane 3 write  3    slow    ``g_lane[3].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  231.6       pass
+lane 3 write  3    fast    ``g_lane[3].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  110.5       pass
+lane 3 write  4    slow    ``g_lane[3].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  226.7       pass
+lane 3 write  4    fast    ``g_lane[3].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  108.1       pass
+lane 0 read   0    slow    ``g_lane[0].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   134.7       pass
+lane 0 read   0    fast    ``g_lane[0].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   67.8        pass
+lane 0 read   1    slow    ``g_lane[0].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   132.4       pass
+lane 0 read   1    fast    ``g_lane[0].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   66.2        pass
+lane 0 read   2    slow    ``g_lane[0].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   107.8       pass
+lane 0 read   2    fast    ``g_lane[0].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   54.9        pass
+lane 0 read   3    slow    ``g_lane[0].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   105.5       pass
+lane 0 read   3    fast    ``g_lane[0].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   53.9        pass
+lane 0 read   4    slow    ``g_lane[0].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   134.0       pass
+lane 0 read   4    fast    ``g_lane[0].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   67.0        pass
+lane 1 read   0    slow    ``g_lane[1].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   97.9        pass
+lane 1 read   0    fast    ``g_lane[1].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   50.0        pass
 lane 1 read   1    slow    ``g_lane[1].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   104.6       pass
-lane 1 read   1    fast    ``g_lane[1].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   53.7        pass
+lane 1 read   1    fast    ``g_lane[1].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   53.6        pass
 lane 1 read   2    slow    ``g_lane[1].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   105.9       pass
 lane 1 read   2    fast    ``g_lane[1].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   53.9        pass
-lane 1 read   3    slow    ``g_lane[1].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   112.7       pass
-lane 1 read   3    fast    ``g_lane[1].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   57.6        pass
-lane 1 read   4    slow    ``g_lane[1].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   109.9       pass
-lane 1 read   4    fast    ``g_lane[1].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   56.3        pass
-lane 2 read   0    slow    ``g_lane[2].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   96.2        pass
-lane 2 read   0    fast    ``g_lane[2].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   51.2        pass
+lane 1 read   3    slow    ``g_lane[1].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   111.5       pass
+lane 1 read   3    fast    ``g_lane[1].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   57.0        pass
+lane 1 read   4    slow    ``g_lane[1].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   109.6       pass
+lane 1 read   4    fast    ``g_lane[1].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   56.1        pass
+lane 2 read   0    slow    ``g_lane[2].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   97.0        pass
+lane 2 read   0    fast    ``g_lane[2].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   51.6        pass
 lane 2 read   1    slow    ``g_lane[2].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   87.7        pass
-lane 2 read   1    fast    ``g_lane[2].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   47.1        pass
-lane 2 read   2    slow    ``g_lane[2].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   90.0        pass
-lane 2 read   2    fast    ``g_lane[2].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   48.3        pass
-lane 2 read   3    slow    ``g_lane[2].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   106.0       pass
-lane 2 read   3    fast    ``g_lane[2].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   54.1        pass
-lane 2 read   4    slow    ``g_lane[2].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   110.9       pass
+lane 2 read   1    fast    ``g_lane[2].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   47.0        pass
+lane 2 read   2    slow    ``g_lane[2].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   89.8        pass
+lane 2 read   2    fast    ``g_lane[2].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   48.4        pass
+lane 2 read   3    slow    ``g_lane[2].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   105.5       pass
+lane 2 read   3    fast    ``g_lane[2].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   53.8        pass
+lane 2 read   4    slow    ``g_lane[2].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   110.7       pass
 lane 2 read   4    fast    ``g_lane[2].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   56.0        pass
-lane 3 read   0    slow    ``g_lane[3].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   97.8        pass
+lane 3 read   0    slow    ``g_lane[3].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   97.7        pass
 lane 3 read   0    fast    ``g_lane[3].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   50.0        pass
 lane 3 read   1    slow    ``g_lane[3].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   103.9       pass
-lane 3 read   1    fast    ``g_lane[3].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   53.1        pass
-lane 3 read   2    slow    ``g_lane[3].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   103.9       pass
-lane 3 read   2    fast    ``g_lane[3].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   53.3        pass
-lane 3 read   3    slow    ``g_lane[3].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   107.0       pass
-lane 3 read   3    fast    ``g_lane[3].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   54.6        pass
-lane 3 read   4    slow    ``g_lane[3].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   107.6       pass
-lane 3 read   4    fast    ``g_lane[3].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   55.1        pass
+lane 3 read   1    fast    ``g_lane[3].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   53.0        pass
+lane 3 read   2    slow    ``g_lane[3].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   103.4       pass
+lane 3 read   2    fast    ``g_lane[3].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   53.1        pass
+lane 3 read   3    slow    ``g_lane[3].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   105.6       pass
+lane 3 read   3    fast    ``g_lane[3].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   53.9        pass
+lane 3 read   4    slow    ``g_lane[3].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   107.3       pass
+lane 3 read   4    fast    ``g_lane[3].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   54.9        pass
 ============  ===  ======  =================================================  ================================================================  ==========  ======
 
 The following table gives the skew of each bus, the latest late minus the
@@ -404,19 +402,19 @@ edge, against 250 ps.
 ============  =========  =========  ======
 Bus           Slow (ps)  Fast (ps)  Result
 ============  =========  =========  ======
-lane 0 write  108.2      50.6       pass
-lane 1 write  111.2      51.5       pass
-lane 2 write  213.4      96.7       pass
-lane 3 write  116.8      54.9       pass
-lane 0 read   75.4       42.7       pass
-lane 1 read   87.2       52.0       pass
-lane 2 read   93.8       51.2       pass
-lane 3 read   78.4       45.0       pass
+lane 0 write  108.1      50.8       pass
+lane 1 write  112.0      51.9       pass
+lane 2 write  212.9      96.4       pass
+lane 3 write  117.3      55.2       pass
+lane 0 read   97.6       54.0       pass
+lane 1 read   86.2       51.5       pass
+lane 2 read   93.9       51.4       pass
+lane 3 read   77.8       44.5       pass
 ============  =========  =========  ======
 
 pass  all 8 Gray buses found, 5 bits each, every bit with one launching register
-pass  longest bit delay 327.4 ps over 40 bits at 2 corners, at most 600
-pass  largest bus skew 213.4 ps over 8 buses at 2 corners, at most 250
+pass  longest bit delay 326.5 ps over 40 bits at 2 corners, at most 600
+pass  largest bus skew 212.9 ps over 8 buses at 2 corners, at most 250
 pass  figures from extracted parasitics
 
 
@@ -433,8 +431,8 @@ the core edge that loads the aligned sample registers, and it must be at most
 same, in core cycles, at every restart, and the bench measures it as the
 latency from the frame pulse to the first report.
 
-Run 11's restarts are given in the following tables, as ``make restart-table``
-wrote them within ``make signoff`` from the sign-off bench log of the RTL and
+Run 12's restarts, the same as run 11's, are given in the following tables, as ``make restart-table``
+wrote them from the sign-off bench log of the RTL and
 from the gate-level log of the final netlist. The largest lane latency is
 51.011 ns against 70.53 ns, and every restart takes 77 core cycles from the
 frame pulse to the sample.
@@ -542,7 +540,7 @@ pass  frame-pulse-to-sample latency 77 to 77 core cycles over all 5 runs, spread
 9. Supply
 =========
 
-The power grid of run 11 is given in the following table, as
+The power grid of runs 11 and 12 is given in the following table, as
 ``flow/pdn.tcl`` built it from the inputs of commit 2cbeb50. Each strap layer
 carries pairs of one VDD and one VSS strap.
 
@@ -576,21 +574,21 @@ y (um)     VDD points, x (um)               VSS points, x (um)
            390.952                          338.352
 =========  ===============================  ===============================
 
-Run 11's power and static drop are given in the following table. Sign-off
+Run 12's power and static drop are given in the following table. Sign-off
 computed them at the typical corner (0.7 V) with the activity of the
 testbench's workload run at the 0.9042 ns core period, and with ideal supplies
 at the 16 feed points. Each 256x128 macro is counted at 2.0 mW and the 128x64
 macro at 0.6 mW on top of its Liberty power.
 
 ==========================  ====================  ===========================================
-Figure                      Run 11                Target
+Figure                      Run 12                Target
 ==========================  ====================  ===========================================
 Power on the workload       67.1 mW
-Clock network               11.4 mW
+Clock network               11.5 mW
 Registers and latches       15.5 mW
 Logic                       22.2 mW
 SRAM macros                 18.0 mW (estimate)
-Static drop, VDD            1.55% (10.9 mV)       2% per rail
+Static drop, VDD            1.56% (10.9 mV)       2% per rail
 Static drop, VSS            1.94% (13.6 mV)       2% per rail
 ==========================  ====================  ===========================================
 
@@ -620,7 +618,7 @@ in DRC and LVS. The chip's own DRC and LVS see the same empty cells.
 
 The hand-off views are built by ``make handoff`` from the routed database and
 the committed constraints. They are listed in the following table with the use
-that the chip team makes of each. In run 11 every view was read back without
+that the chip team makes of each. In run 12 every view was read back without
 a warning, and every loaded net of the netlist was annotated from the SPEF of
 each corner.
 
@@ -646,7 +644,7 @@ clock-to-output delay, which would hide hold misses at the chip level. Flat
 timing from the netlist and the SPEF of each corner checks the paths across
 the boundary with the block's own clock tree.
 
-The port timing that the chip sees is read from the Liberty views of run 11,
+The port timing that the chip sees is read from the Liberty views of run 12,
 not from the database, by ``scripts/handoff/port_timing.tcl``. The func-mode
 figures are given in the following tables, in ps, at the slow and the fast
 corner. Setup and hold are the requirements at the input pin against the
@@ -660,18 +658,18 @@ Slow corner (SS):
 ======================  ============  ========  ========  ============  ==========  ==========
 Group                   Input clock   Setup     Hold      Output clock  C-to-Q max  C-to-Q min
 ======================  ============  ========  ========  ============  ==========  ==========
-lane0 data, ctrl        lane0_clk     3.6       308.5     -             -           -
-lane1 data, ctrl        lane1_clk     -50.9     261.0     -             -           -
-lane2 data, ctrl        lane2_clk     -28.6     251.0     -             -           -
-lane3 data, ctrl        lane3_clk     -56.9     306.5     -             -           -
-frame_pulse             core_clk      -109.3    163.5     -             -           -
-rpt_ready               core_clk      16.2      153.1     -             -           -
-rpt_data, rpt_valid     -             -         -         core_clk      594.9       466.1
-apb inputs              apb_clk       119.4     229.1     -             -           -
-apb outputs             -             -         -         apb_clk       613.9       456.2
-scan_en, scan_in        6 clock pins  541.7     -         -             -           -
-scan_out                -             -         -         3 clock pins  511.4       443.0
-resets                  6 clock pins  -306.7    -         -             -           -
+lane0 data, ctrl        lane0_clk     47.2      271.7     -             -           -
+lane1 data, ctrl        lane1_clk     -51.1     263.2     -             -           -
+lane2 data, ctrl        lane2_clk     -28.3     251.4     -             -           -
+lane3 data, ctrl        lane3_clk     -4.9      270.9     -             -           -
+frame_pulse             core_clk      -108.2    163.0     -             -           -
+rpt_ready               core_clk      12.7      154.6     -             -           -
+rpt_data, rpt_valid     -             -         -         core_clk      592.9       466.2
+apb inputs              apb_clk       120.2     228.7     -             -           -
+apb outputs             -             -         -         apb_clk       613.7       456.2
+scan_en, scan_in        6 clock pins  531.0     -         -             -           -
+scan_out                -             -         -         3 clock pins  512.1       443.1
+resets                  6 clock pins  -306.5    -         -             -           -
 ======================  ============  ========  ========  ============  ==========  ==========
 
 Fast corner (FF):
@@ -679,16 +677,16 @@ Fast corner (FF):
 ======================  ============  ========  ========  ============  ==========  ==========
 Group                   Input clock   Setup     Hold      Output clock  C-to-Q max  C-to-Q min
 ======================  ============  ========  ========  ============  ==========  ==========
-lane0 data, ctrl        lane0_clk     -24.4     183.9     -             -           -
-lane1 data, ctrl        lane1_clk     -34.5     155.7     -             -           -
-lane2 data, ctrl        lane2_clk     -16.2     150.5     -             -           -
-lane3 data, ctrl        lane3_clk     -51.5     184.1     -             -           -
-frame_pulse             core_clk      -100.0    129.4     -             -           -
-rpt_ready               core_clk      -33.9     125.6     -             -           -
-rpt_data, rpt_valid     -             -         -         core_clk      354.4       282.6
-apb inputs              apb_clk       33.0      142.5     -             -           -
-apb outputs             -             -         -         apb_clk       333.8       259.0
-scan_en, scan_in        6 clock pins  348.5     -         -             -           -
-scan_out                -             -         -         3 clock pins  294.7       254.2
-resets                  6 clock pins  -180.0    -         -             -           -
+lane0 data, ctrl        lane0_clk     1.5       168.9     -             -           -
+lane1 data, ctrl        lane1_clk     -35.0     157.5     -             -           -
+lane2 data, ctrl        lane2_clk     -14.6     150.8     -             -           -
+lane3 data, ctrl        lane3_clk     -28.3     168.5     -             -           -
+frame_pulse             core_clk      -99.8     129.2     -             -           -
+rpt_ready               core_clk      -35.6     126.4     -             -           -
+rpt_data, rpt_valid     -             -         -         core_clk      353.1       282.7
+apb inputs              apb_clk       33.5      142.3     -             -           -
+apb outputs             -             -         -         apb_clk       333.6       259.0
+scan_en, scan_in        6 clock pins  338.1     -         -             -           -
+scan_out                -             -         -         3 clock pins  294.9       254.2
+resets                  6 clock pins  -179.7    -         -             -           -
 ======================  ============  ========  ========  ============  ==========  ==========

@@ -903,7 +903,7 @@ slow corner (+8.9 ps), the port registers' offsets from the mean arrival
 (27.3 ps for the core, at most 17.3 ps for the lanes), the Gray-bus table
 (longest bit 327.4 ps, largest skew 213.4 ps) and the lane latency
 (51.0 ns). The core clock's window (98.5 ps against 80 ps) missed in that
-run, from the run's leaf split; the ECO stage of run 12 brings it to 71.5 ps
+run, from the run's leaf split; the ECO stage of run 12 brings it to 72.3 ps
 (section 11.3).
 
 11.3 Clock trees
@@ -944,7 +944,8 @@ extraction until the window is at most 74 ps. A cell is taken only where none
 of its sinks would leave the window on the other side and where the registers
 whose timing the move spends keep 10 ps of setup slack. In run 12 it swapped
 20 cells, 12 of them to SLVT and 8 to RVT, and the window read 71.5 ps on
-sign-off's extraction.
+sign-off's extraction, and 72.3 ps on the final block after the hold ECO had
+routed every wire again.
 
 The budgets that follow from these figures are given in the following table.
 

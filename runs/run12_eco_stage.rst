@@ -97,12 +97,99 @@ and it stops when it rips up such a pin's net. Each full pass over the block
 took 20 to 23 minutes at 38 to 40 GB, however few nets had changed. The ECO
 now removes every signal and clock wire and keeps the global route's guides
 (``ECO_ROUTE_SCOPE = all``, commit 4c5f02a), so that detailed routing starts
-as in the route stage, where it has always finished clean.
+as in the route stage. That run, by hand with the step's own commands from
+the ECO databases above, took 94 minutes, 87 of them in detailed routing at
+a peak of 40.9 GB, and ended clean::
 
-3. State
-========
+   [INFO DRT-0199]   Number of violations = 29589.    (first pass; route stage 29787)
+   [INFO DRT-0199]   Number of violations = 3353.
+   [INFO DRT-0199]   Number of violations = 83.
+   [INFO DRT-0199]   Number of violations = 0.
 
-The hold ECO with every wire routed again is running; its result, the swap
-step and the sign-off of the block are not in this record yet. Until they
-are, run 11's routed block with the clock ECO is the best block, and it is
-not signed off: hold misses in both modes as in the table above.
+Sign-off's slacks of that block (``signoff run --only slack``) had no hold
+miss left: the worst was +0.7 ps in shift at FF (lane 2's read_word[4]), and
+three endpoints were under 2 ps. Setup went from +8.9 to +7.8 ps at SS. The
+only failed item was the pending row of slack, with nothing failing under it,
+and the row was removed.
+
+3. Last hold misses
+===================
+
+``flow/eco/eco_hold_swap.tcl`` took the three endpoints under 2 ps and made
+the lane 2 buffer words that launch them one step slower, with no cell or
+wire added::
+
+   hold swap ECO: 3 endpoints under 2.0 ps
+   g_lane[2].receiver/g_entry[1].entry_word[4]   SDFHx1 LVT -> RVT  (0.7 ps)
+   g_lane[2].receiver/g_entry[3].entry_word[24]  SDFHx1 LVT -> RVT  (0.9 ps)
+   g_lane[2].receiver/g_entry[1].entry_word[20]  SDFHx1 LVT -> RVT  (1.8 ps)
+   hold swap ECO: 3 cells swapped, 0 endpoints left
+
+The final report and the GDS followed. The steps after ``make final`` was
+stopped (the hold ECO, the report, the slacks, the swaps, the report and
+the GDS) ran by hand with the commands of ``flow/flow.mk`` at commit
+4c5f02a, because the first ``make final`` had started with the routing of
+the touched nets only. ``make hold-buffers`` on the final block counts 5,751
+hold buffers (5,636 in run 11): 219 on input ports (131), 3,110 on
+functional paths (3,088), 1,424 on scan hops between clock leaves (1,419).
+
+4. Sign-off
+===========
+
+``make signoff SIGNOFF_AFTER= SIGNOFF_ARGS=--record`` ran at commit 4c5f02a
+on the final block, with the slack row removed from ``signoff/pending``.
+``signoff run`` took 41 minutes and gave SIGNOFF PASS: 28 checks passed,
+and frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge. The record check wrote 16 figures to ``runs/signoff.csv``. The project's own checks
+then started inside ``make signoff``. The first, the four-state simulation,
+passed. The second, the scan shift check, names the final database as its
+prerequisite, and the final stage's stamp no longer matched the committed
+flow files (the ECO steps after ``make final`` had run by hand), so make
+began to build the final stage again, overwrote the final database with the
+block before the ECO and started the hold ECO. It was stopped within 15
+minutes, the final database was made again from ``6_3_swap.odb`` with the
+final report and the GDS (the same file sizes as the signed-off block, and
+sign-off's own export and parasitics were not touched), and the stamp now
+holds the committed files. The other own checks then ran by their make
+targets with the variables that ``make signoff`` gives them, and all passed:
+scan shift, Gray-bus table, restart table, clock report, clock-pin slew,
+utilization and hand-off views. ``build/signoff/summary.txt`` was therefore
+not written for this run.
+
+==============================  ==============================  ==============================
+Figure                          Run 11                          Run 12
+==============================  ==============================  ==============================
+Setup, func, SS                 +8.9 ps                         +7.8 ps
+Hold, func, FF                  -4.0 ps (4 endpoints)           +2.5 ps
+Hold, shift, SS                 -22.2 ps (615 endpoints)        +9.7 ps
+Hold, shift, TT and FF          -27.5 and -27.4 ps (416, 355)   +6.7 and +2.5 ps
+Worst register clock pin slew   31.7 ps                         29.3 ps
+Worst data slew at SS           under 0.32 ns                   0.2823 ns
+Static drop, VDD                1.55% (10.9 mV)                 1.56% (10.9 mV)
+Static drop, VSS                1.94% (13.6 mV)                 1.94% (13.6 mV)
+Power on the workload           67.1 mW                         67.1 mW
+Hold buffers                    5,636                           5,751
+Cells placed                    102,654                         102,769
+Core clock window, SS           98.5 ps                         72.3 ps
+==============================  ==============================  ==============================
+
+What the run showed
+===================
+
+Sign-off's own slacks, read into the flow, close hold where the flow's timer
+cannot: the shift misses at the lane and scan inputs came from sign-off
+timing each input from a register in another tree than the input's
+registers, with no common-path credit, which the flow's shift sessions did
+not model. The flow-side fix would time each input there from a register of
+another tree (the worst that sign-off's choice can give); it is written and
+not made, so that the release run repeats run 12 and its ECO stays the same.
+
+Detailed routing of an ECO on this block needs the whole router: routing the
+touched nets alone stopped with DRT-1231 on pins that no new cell was near,
+and a full pass costs 20 minutes whatever changed. Routing every wire again
+from the guides took as long as the route stage and ended clean on the first
+attempt. The ECO stage therefore adds about an hour and a half to a run, and
+a clean run to sign-off takes about five and a half hours on 8 threads.
+
+The clock window is closed without touching a wire, but its cause, the leaf
+split's extra stage on some leaves, stays in the tree stage.

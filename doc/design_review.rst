@@ -17,8 +17,10 @@ the run that covers it. The testbench runs are named by their test:
 workload, restart, resets, apb, backpressure, session2, burst-beam5,
 interferer, plateau, zero and fullscale. The last six replay the model's cases
 in tests/cases and check every report against the reference model. All of them
-pass on the RTL. model/check_model.py is the model's self-check. A run marked
-planned has not been run yet; none is left.
+pass on the RTL, last in the bench of run 13 (the release run), and the
+restart run passes on the final netlist there too. model/check_model.py is
+the model's self-check. A run marked planned has not been run yet; none is
+left.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +66,9 @@ planned has not been run yet; none is left.
      - restart: six restarts with the last lane's phase drawn at random, the
        others 0 to 4 words ahead, input delays of 2 and 14 ns, and a 15-point
        phase sweep. Lane latency at most 66.3 ns, spread 0 cycles. Gray-bus
-       table from extracted parasitics, run 12: longest bit 326.5 ps, largest
-       skew 212.9 ps at both corners, pass; restart table, run 12: 77 cycles
-       at every restart on RTL and the final netlist, pass
+       table from extracted parasitics, run 13 (release): longest bit
+       326.5 ps, largest skew 212.9 ps at both corners, pass; restart table,
+       run 13: 77 cycles at every restart on RTL and the final netlist, pass
    * - R5
      - A core reset alone after an odd number of accesses clears the
        acknowledge, and the next write completes with OKAY and is lost.
@@ -89,7 +91,7 @@ planned has not been run yet; none is left.
      - serious
      - Each SRAM wrapper gates its macro's clock, enabled only in a cycle that
        reads or writes.
-     - signoff power and ir on the routed database, run 12: 67.1 mW with
+     - signoff power and ir on the routed database, run 13 (release): 67.1 mW with
        the macros at 18.0 mW, drop VDD 1.56%, VSS 1.94%, pass
    * - R7
      - The 350 ps insertion was planned as a ceiling. A shorter tree takes
@@ -99,7 +101,7 @@ planned has not been run yet; none is left.
      - Mean arrival 335 to 365 ps at the slow corner for the core and lane
        trees, 80 ps windows, port registers within 30 ps of the mean, gated
        branches balanced.
-     - the clock report script after routing, both corners, run 12: every
+     - the clock report script after routing, both corners, run 13 (release): every
        mean from 342.3 to 349.7 ps, every port offset and every window pass
        (core 72.3 ps at the slow corner, after the ECO stage's threshold
        swaps; 98.5 ps in run 11)

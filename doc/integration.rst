@@ -2,13 +2,15 @@
 Ashtabula integration notes
 =============================
 
-The block is signed off on run 12: the routed block of run 11 (flow inputs
-of commit 2cbeb50) with the flow's ECO stage of commits 398211d to 4c5f02a,
-which swapped 20 clock tree cells between threshold variants, added 115
-delay buffers (chains on 66 input ports and on 27 register inputs) with every
-wire routed again, and made three lane 2 buffer words one threshold step
-slower. ``signoff run`` gave SIGNOFF PASS in both modes. The figures in
-these notes are from run 12 unless a table says otherwise.
+Release 1.0 of the block is to be commit 6279021. Run 13, the release run, built
+it from a clean checkout of that commit: the flow to the GDS with its ECO
+stage, which swapped 20 clock tree cells between threshold variants, added
+115 delay buffers (chains on 66 input ports and on 27 register inputs) with
+every wire routed again, and made three lane 2 buffer words one threshold
+step slower. ``signoff run`` gave SIGNOFF PASS in both modes; ``signoff run
+--release`` was still running when these notes were written. The databases of run 13 equal those of run 12 byte
+for byte. The figures in these notes are from run 13 unless a table says
+otherwise.
 
 
 1. Block
@@ -24,7 +26,7 @@ outline is frozen at a die of 432.989 by 111.247 um (48,169 um2), a 4:1 strip
 that stands between the SerDes PCS to the north and the uplink baseband to the
 south. The core is 428.922 by 106.920 um, with its lower left corner at
 (2.052, 2.160) um. Signals route on M2 to M7, so M7 is the top signal layer.
-M8 and M9 carry only the supply mesh, and the supply pins are on M9. Run 12
+M8 and M9 carry only the supply mesh, and the supply pins are on M9. Run 13
 placed 102,769 cells, taps, repair and ECO buffers included, and routed
 7,203 um of signal wire on M7 and none on M8 or M9.
 
@@ -104,7 +106,7 @@ VSS  M9     69      2.000       y 2.151 to 109.089  x 3.552 to 425.152  6.200
 
 Both tables are the output of ``make pin-map``, which runs
 ``scripts/pin_map.tcl`` on the routed database and writes them to
-``build/notes/pin_map.rst``. Run 11's routed database gave these tables, and run 12's ECO stage moves no pin. The script fails, and writes no table, when a
+``build/notes/pin_map.rst``. Run 13's routed database gave these tables, the same as runs 11 and 12 (the ECO stage moves no pin). The script fails, and writes no table, when a
 signal port has no pin shape, when a shape does not lie inside the die on
 exactly one edge, when a signal pin is above M7, or when the supply pins are
 not VDD and VSS on M9. ``make pin-map-demo`` moves one pin 5 um off the south
@@ -125,7 +127,7 @@ specification sets the mean arrival of the core and lane trees at 335 to
 within an 80 ps window, and the registers on port paths within 30 ps of the
 mean.
 
-The run 12 figures are given in the following table. They are from the
+The run 13 figures are given in the following table. They are from the
 project's clock report (``make clock-report`` within ``make signoff``) on the
 extracted parasitics of the slow corner (SS) and the fast corner (FF). The
 insertion delay is the mean arrival at the register and SRAM clock pins,
@@ -160,7 +162,7 @@ Every input is driven by a BUFx4_ASAP7_75t_R (pin Y) and every output drives
 port, because the PCS launches data and clock together, so the lane tree's
 insertion lies inside the block's share. Every other budget counts from the
 mean clock arrival at the block's registers at each corner. Sign-off computes
-that mean itself, and in run 12 it read 349.0 ps for core_clk, 351.5 ps for
+that mean itself, and in run 13 it read 349.0 ps for core_clk, 351.5 ps for
 apb_clk and 348.8 ps for scan_clk at SS, and 215.5, 204.3 and 214.0 ps at FF.
 
 The budgets of the functional mode (``func``) are given in the following
@@ -303,9 +305,9 @@ synchronizer flop's D pin, and the bits of one bus at 250 ps of skew. The skew
 of a bus is the latest late arrival minus the earliest early arrival at its D
 pins after one launching edge.
 
-The delays of run 12 are given below, as ``make gray-table`` wrote them on
-the extracted parasitics of sign-off's run on run 12's final block (commit
-4c5f02a). The longest bit delay is 326.5 ps and the largest bus skew
+The delays of run 13 are given below, as ``make gray-table`` wrote them on
+the extracted parasitics of sign-off's run on run 13's final block (commit
+6279021). The longest bit delay is 326.5 ps and the largest bus skew
 212.9 ps, both within their bounds at both corners. The following table gives, at each corner, the delay of every Gray pointer
 bit from the clock pin of its launching register to the D pin of its first
 synchronizer flop (late arrivals), against 600 ps.
@@ -431,7 +433,7 @@ the core edge that loads the aligned sample registers, and it must be at most
 same, in core cycles, at every restart, and the bench measures it as the
 latency from the frame pulse to the first report.
 
-Run 12's restarts, the same as run 11's, are given in the following tables, as ``make restart-table``
+Run 13's restarts, the same as those of runs 11 and 12, are given in the following tables, as ``make restart-table``
 wrote them from the sign-off bench log of the RTL and
 from the gate-level log of the final netlist. The largest lane latency is
 51.011 ns against 70.53 ns, and every restart takes 77 core cycles from the
@@ -574,14 +576,14 @@ y (um)     VDD points, x (um)               VSS points, x (um)
            390.952                          338.352
 =========  ===============================  ===============================
 
-Run 12's power and static drop are given in the following table. Sign-off
+Run 13's power and static drop are given in the following table. Sign-off
 computed them at the typical corner (0.7 V) with the activity of the
 testbench's workload run at the 0.9042 ns core period, and with ideal supplies
 at the 16 feed points. Each 256x128 macro is counted at 2.0 mW and the 128x64
 macro at 0.6 mW on top of its Liberty power.
 
 ==========================  ====================  ===========================================
-Figure                      Run 12                Target
+Figure                      Run 13                Target
 ==========================  ====================  ===========================================
 Power on the workload       67.1 mW
 Clock network               11.5 mW
@@ -618,7 +620,7 @@ in DRC and LVS. The chip's own DRC and LVS see the same empty cells.
 
 The hand-off views are built by ``make handoff`` from the routed database and
 the committed constraints. They are listed in the following table with the use
-that the chip team makes of each. In run 12 every view was read back without
+that the chip team makes of each. In run 13 every view was read back without
 a warning, and every loaded net of the netlist was annotated from the SPEF of
 each corner.
 
@@ -644,7 +646,7 @@ clock-to-output delay, which would hide hold misses at the chip level. Flat
 timing from the netlist and the SPEF of each corner checks the paths across
 the boundary with the block's own clock tree.
 
-The port timing that the chip sees is read from the Liberty views of run 12,
+The port timing that the chip sees is read from the Liberty views of run 13,
 not from the database, by ``scripts/handoff/port_timing.tcl``. The func-mode
 figures are given in the following tables, in ps, at the slow and the fast
 corner. Setup and hold are the requirements at the input pin against the

@@ -9,58 +9,61 @@ delay hypothesis over 18 Doppler bins in six combiner columns every 9 core
 cycles, and reports each beam's peak delay and bin over a 64-bit valid/ready
 port. It is one flat block in ASAP7 at a 1105.92 MHz core clock.
 
-![Routed block of run 12, M2 to M9](doc/pictures/routed.png)
+![Routed block of run 13, M2 to M9](doc/pictures/routed.png)
 
-The block is signed off by `signoff run` on run 12, in the working tree:
-SIGNOFF PASS with 28 checks passing and none open (frozen, antenna,
-rebuilt, levels, faults and record not applicable). Run 12 is the flow's
-final stage with its ECO stage (commits 398211d to 4c5f02a) on the routed
-block of run 11, whose flow ran on the inputs of commit 2cbeb50: the clock
-window swaps, the hold ECO with every wire routed again, and the swaps for
-the last hold misses. `make signoff SIGNOFF_AFTER= SIGNOFF_ARGS=--record`
-ran on it at commit 4c5f02a. The project's own checks passed, run by their
-make targets, after `make signoff` was stopped when its scan shift check
-began to build the final stage again (see the run's record). Part of the
-ECO stage ran by hand with the commands of `flow/flow.mk` (see the run's
-record), and no run from a clean checkout has reached the ECO stage yet; the
-last full run from a clean checkout is run 9 (commit 8086f5e). Figures are
-from run 12 unless the row says otherwise.
+Release 1.0 is to be declared on commit 6279021 once `signoff run --release`
+passes on it. Run 13, the release run, built
+it from a clean checkout of that commit with an empty build folder: `make
+signoff` ran the flow from synthesis to the GDS, its ECO stage included, in
+4 hours 21 minutes on 8 threads. Its sign-off step was refused at once,
+since the command writes the record in a run of its own (`--record` and
+`--release` had been given together), so `make signoff SIGNOFF_AFTER=
+SIGNOFF_ARGS=--record` then ran on the same checkout and build: `signoff
+run` gave SIGNOFF PASS with 27 checks passing and none open (lock, frozen,
+antenna, rebuilt, levels, faults and record not applicable; the clone had
+no copy of the locked limits beside it), and every own check passed.
+`signoff run --release`, in a run of its own on the same build with the
+locked limits beside the clone, was still running when this was written. Every database of run 13
+equals run 12's byte for byte, and so does every sign-off figure (the
+record in `runs/signoff.csv` was written again unchanged). Figures are from
+run 13 unless the row says otherwise. The commits after 6279021 change only
+this README, the run records and the documents.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, func | no negative slack | +7.8 ps at SS | run 12, `signoff` slack |
-| Hold, func | no negative slack | +2.5 ps at FF | run 12, `signoff` slack |
-| Setup, shift | no negative slack | +843.5 ps at SS | run 12, `signoff` slack |
-| Hold, shift | no negative slack | +2.5 ps at FF, +6.7 ps at TT, +9.7 ps at SS | run 12, `signoff` slack |
-| Core clock insertion | 335-365 ps mean at SS | 349.0 ps | run 12, clock report on extracted parasitics |
-| Core clock window | 80 ps | 72.3 ps at SS, 59.3 ps at FF (98.5 and 67.9 ps in run 11) | run 12, clock report on sign-off's extraction |
-| Port registers | within 30 ps of the mean | core 27.7 ps, lanes 4.8 to 16.7 ps at SS | run 12, clock report |
-| Lane clock insertion | 335-365 ps mean at SS | 347.6, 347.5, 342.3, 349.0 ps (lanes 0 to 3) | run 12, clock report |
-| Clock slew | 60 ps at TT (`signoff`) | worst 29.3 ps, no register clock pin over | run 12, `signoff` clocks |
-| Data slew | 0.32 ns at SS | worst 0.2823 ns, no pin over | run 12, `signoff` electrical |
-| Gray-bus bounds | 600 ps, 250 ps skew | longest bit 326.5 ps, largest skew 212.9 ps, both corners | run 12, Gray-bus table |
-| Static IR drop | 2% per rail, 50 um bump feed points | VDD 1.56% (10.9 mV), VSS 1.94% (13.6 mV) | run 12, `signoff` ir |
-| Power | | 67.1 mW on the workload at 0.9042 ns | run 12, `signoff` power |
-| Routing, DRC, LVS | clean | pass (ASAP7 has no antenna rules) | run 12 |
-| Equivalence, final to synthesized | proved | pass | run 12 |
-| RTL against the final netlist | match | pass | run 12, `signoff` rtl |
-| Gate-level simulation | bench passes | pass | run 12 |
-| Crossings | every crossing has a scheme and its structure | pass | run 12, `signoff` crossings |
-| Scan chains | 8, within 10% | 8 chains of 2,220 to 2,222 flops, reordered by clock leaf after the tree; shift simulation passes on the routed netlist | run 12 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | run 12 |
-| Mutants | 85% of all, 70% of control | 90% of all, 85% of control | run 12 |
-| Restarts | equal frame-pulse latency, lane latency at most 70.53 ns | six restarts at 77 core cycles each, lane latency at most 51.011 ns, on RTL and the final netlist | run 12, restart table |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | every view built and read back | run 11, `make handoff` |
-| Die area | at most 48,170 um2 (locked goal) | 48,169 um2 (432.989 x 111.247 um) | run 12, `signoff` goals |
-| Cells | about 50,000 | 89,355 synthesized by the command's count (102,769 placed with the tree, repair, ECO and taps) | run 12; open against the requirement |
-| Hold buffers | | 5,751 (5,636 in run 11, 16,477 in run 10) | run 12, `make hold-buffers` |
+| Setup, func | no negative slack | +7.8 ps at SS | run 13, `signoff` slack |
+| Hold, func | no negative slack | +2.5 ps at FF | run 13, `signoff` slack |
+| Setup, shift | no negative slack | +843.5 ps at SS | run 13, `signoff` slack |
+| Hold, shift | no negative slack | +2.5 ps at FF, +6.7 ps at TT, +9.7 ps at SS | run 13, `signoff` slack |
+| Core clock insertion | 335-365 ps mean at SS | 349.0 ps | run 13, clock report on extracted parasitics |
+| Core clock window | 80 ps | 72.3 ps at SS, 59.3 ps at FF (98.5 and 67.9 ps in run 11) | run 13, clock report on sign-off's extraction |
+| Port registers | within 30 ps of the mean | core 27.7 ps, lanes 4.8 to 16.7 ps at SS | run 13, clock report |
+| Lane clock insertion | 335-365 ps mean at SS | 347.6, 347.5, 342.3, 349.0 ps (lanes 0 to 3) | run 13, clock report |
+| Clock slew | 60 ps at TT (`signoff`) | worst 29.3 ps, no register clock pin over | run 13, `signoff` clocks |
+| Data slew | 0.32 ns at SS | worst 0.2823 ns, no pin over | run 13, `signoff` electrical |
+| Gray-bus bounds | 600 ps, 250 ps skew | longest bit 326.5 ps, largest skew 212.9 ps, both corners | run 13, Gray-bus table |
+| Static IR drop | 2% per rail, 50 um bump feed points | VDD 1.56% (10.9 mV), VSS 1.94% (13.6 mV) | run 13, `signoff` ir |
+| Power | | 67.1 mW on the workload at 0.9042 ns | run 13, `signoff` power |
+| Routing, DRC, LVS | clean | pass (ASAP7 has no antenna rules) | run 13 |
+| Equivalence, final to synthesized | proved | pass | run 13 |
+| RTL against the final netlist | match | pass | run 13, `signoff` rtl |
+| Gate-level simulation | bench passes | pass | run 13 |
+| Crossings | every crossing has a scheme and its structure | pass | run 13, `signoff` crossings |
+| Scan chains | 8, within 10% | 8 chains of 2,220 to 2,222 flops, reordered by clock leaf after the tree; shift simulation passes on the routed netlist | run 13 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | run 13 |
+| Mutants | 85% of all, 70% of control | 90% of all, 85% of control | run 13 |
+| Restarts | equal frame-pulse latency, lane latency at most 70.53 ns | six restarts at 77 core cycles each, lane latency at most 51.011 ns, on RTL and the final netlist | run 13, restart table |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | every view built and read back | run 13, `make handoff` |
+| Die area | at most 48,170 um2 (locked goal) | 48,169 um2 (432.989 x 111.247 um) | run 13, `signoff` goals |
+| Cells | about 50,000 | 89,355 synthesized by the command's count (102,769 placed with the tree, repair, ECO and taps) | run 13; open against the requirement |
+| Hold buffers | | 5,751 (5,636 in run 11, 16,477 in run 10) | run 13, `make hold-buffers` |
 | NUM_COLUMNS | 6 to 10, nearest 50,000 cells | 6 (18 bins) | run 1 |
-| Starting utilization | 54% | 54.2% | run 9, utilization |
-| Final utilization | | 61.4% routed (cells, taps and macros over the core) | run 12, utilization |
-| SLVT share | at most 32% of cells | 23.3% (23,923 of 102,769 cells) | run 12, utilization |
-| Delay hypothesis rate | one every 9 core cycles | 9 | run 12, bench |
-| Lane latency | at most 70.53 ns | 51.0 ns | run 12, bench |
-| Frame-to-sample spread | 0 cycles | 0 | run 12, bench |
+| Starting utilization | 54% | 54.2% | run 13, utilization |
+| Final utilization | | 61.4% routed (cells, taps and macros over the core) | run 13, utilization |
+| SLVT share | at most 32% of cells | 23.3% (23,923 of 102,769 cells) | run 13, utilization |
+| Delay hypothesis rate | one every 9 core cycles | 9 | run 13, bench |
+| Lane latency | at most 70.53 ns | 51.0 ns | run 13, bench |
+| Frame-to-sample spread | 0 cycles | 0 | run 13, bench |
 
 Cells per unit at placement (run 5): combiner columns 8,439 to 8,569 each
 (51,112 in all), lag correlator centre 11,427, pre-compensation 9,322,
@@ -98,27 +101,28 @@ Integration notes are in `doc/integration.rst`.
 Run 12, the ECO stage on run 11's routed block, closed the rest. The clock
 window step swapped 20 tree buffers between threshold variants without
 touching a wire (core window 98.5 to 71.5 ps at the slow corner, and
-72.3 ps on the final block). The hold ECO placed 115 delay buffers from sign-off's own slacks (27 endpoints, 66
-input ports) and routed every wire again from the global route's guides, in
-87 minutes and with no violation left, after routing only the touched nets
+72.3 ps on the final block). The hold ECO placed 115 delay buffers from
+sign-off's own slacks (27 endpoints, 66 input ports) and routed every wire
+again from the global route's guides, after routing only the touched nets
 had stopped with DRT-1231 in every attempt. The swap step made three lane 2
 buffer words one threshold step slower. Hold then passes in both modes at
 every corner (worst +2.5 ps), and setup is +7.8 ps.
 
-Open: the ECO stage has not yet run from a clean checkout (part of run 12
-ran by hand, and a clean clone was stopped in its tree stage to leave the
-memory to the ECO's routing), so release 1.0 is not declared; it needs one `make
-signoff` from a clean checkout of the release commit, about five and a half
-hours on 8 threads. The shift sessions of the flow still choose their own
-input reference, so the lane and scan inputs reach the ECO with up to 28 ps
-of hold to mend; the flow-side fix (timing each input from a register of
-another tree, as sign-off's choice may) is written down in the run's record
-and not made, so that the release run repeats run 12. The cell count stays
-above the required 50,000, though the command's size check passes, so it is
-listed here only. Sign-off's clock_skew figure reads 94.1 ps; it is a figure
-of the command, not held to a limit, and the project holds the
-specification's 80 ps as the spread of the sinks' arrivals (own clock
-report).
+Run 13, the release run, repeated all of it from a clean checkout of
+6279021 inside `make`, with the ECO stage's detailed routing in 77 minutes
+at a peak of 40.1 GB (record in `runs/run13_release.rst`); its
+`--release` run was still going when this was written.
+
+Open, and not a bar of the release: the shift sessions of the flow still
+choose their own input reference, so the lane and scan inputs reach the ECO
+with up to 28 ps of hold to mend; the flow-side fix (timing each input from
+a register of another tree, as sign-off's choice may) is written down in run
+12's record and not made, so that the release run repeats run 12. The cell
+count stays above the required 50,000, though the command's size check
+passes, so it is listed here only. Sign-off's clock_skew figure reads
+94.1 ps; it is a figure of the command, not held to a limit, and the
+project holds the specification's 80 ps as the spread of the sinks'
+arrivals (own clock report). `signoff/pending` is empty.
 
 ## Use
 
@@ -134,6 +138,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement |
 | `make cts route final` | clock tree, routing, fill, the ECO stage (clock window swaps, hold buffers with detailed routing again, swaps for the last hold misses; `FLOW_ECO=0` leaves it out) and GDS |
 | `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, scan shift, Gray-bus table, restart table, clock report, clock-pin slew, utilization and SLVT share, hand-off views), with a drop map of each rail; summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
+| `signoff run signoff/ashtabula.toml --release --out build/signoff/release` | the release bars on the built block, nothing open; a run of its own, since the command takes `--record` and `--release` only apart |
 | `make handoff` | hand-off views in `build/handoff` from the routed block and sign-off's parasitics, each read back |
 | `make hold-buffers` | hold buffers of the routed block by what they feed |
 | `make pin-map` | the pin table by edge of the routed block |

@@ -2,13 +2,13 @@
 Ashtabula integration notes
 =============================
 
-Release 1.0 of the block is to be commit 6279021. Run 13, the release run, built
+Release 1.0 of the block is commit 6279021. Run 13, the release run, built
 it from a clean checkout of that commit: the flow to the GDS with its ECO
 stage, which swapped 20 clock tree cells between threshold variants, added
 115 delay buffers (chains on 66 input ports and on 27 register inputs) with
 every wire routed again, and made three lane 2 buffer words one threshold
-step slower. ``signoff run`` gave SIGNOFF PASS in both modes; ``signoff run
---release`` was still running when these notes were written. The databases of run 13 equal those of run 12 byte
+step slower. ``signoff run`` gave SIGNOFF PASS in both modes, and so did
+``signoff run --release``, with the locked limits and the record compared. The databases of run 13 equal those of run 12 byte
 for byte. The figures in these notes are from run 13 unless a table says
 otherwise.
 

@@ -92,8 +92,15 @@ picture drawn from this run's GDS equals the committed one byte for byte.
 
 ``signoff run signoff/ashtabula.toml --release -j 8 --out
 build/signoff/release`` then ran on the same build, with the locked limits
-beside the clone, so that lock was compared (PASS, 2 of 2 items). It was
-still running when this record was written.
+beside the clone, so that lock was compared (PASS, 2 of 2 items). It gave::
+
+   SIGNOFF PASS ashtabula: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 40 minutes. Record compared the run's figures with ``runs/signoff.csv``
+(18 of 18 items). The mutants check passed with the same draw as the
+sign-off run and listed six survivors (21, 27 and 29 of all; 97, 108 and
+109 of control), which the README lists as open weaknesses of the bench.
+Release 1.0 is declared on commit 6279021, tagged ``v1.0``.
 
 The figures of the closure's starting point (run 10) against the release
 run are given in the following table.
@@ -101,8 +108,9 @@ run are given in the following table.
 ==================================  ==========================================  ===================================
 Figure                              Run 10                                      Run 13
 ==================================  ==========================================  ===================================
-Verdict                             SIGNOFF FAIL, 24 checks passing             SIGNOFF PASS, 27 passing (lock not
-                                                                                applicable in the clone)
+Verdict                             SIGNOFF FAIL, 24 checks passing             SIGNOFF PASS, 27 passing (29 with
+                                                                                lock and record in the release
+                                                                                run)
 Setup, func, SS                     +8.5 ps                                     +7.8 ps
 Hold, func, FF                      -11.2 ps (7 endpoints)                      +2.5 ps
 Hold, shift                         -20.4 ps at SS (1,035 endpoints)            +9.7 ps at SS, +6.7 at TT, +2.5 at FF

@@ -9,10 +9,9 @@ delay hypothesis over 18 Doppler bins in six combiner columns every 9 core
 cycles, and reports each beam's peak delay and bin over a 64-bit valid/ready
 port. It is one flat block in ASAP7 at a 1105.92 MHz core clock.
 
-![Routed block of run 13, M2 to M9](doc/pictures/routed.png)
+![Routed block of run 13 (release 1.0), M2 to M9](doc/pictures/routed.png)
 
-Release 1.0 is to be declared on commit 6279021 once `signoff run --release`
-passes on it. Run 13, the release run, built
+Release 1.0 is commit 6279021 (tag `v1.0`). Run 13, the release run, built
 it from a clean checkout of that commit with an empty build folder: `make
 signoff` ran the flow from synthesis to the GDS, its ECO stage included, in
 4 hours 21 minutes on 8 threads. Its sign-off step was refused at once,
@@ -20,14 +19,15 @@ since the command writes the record in a run of its own (`--record` and
 `--release` had been given together), so `make signoff SIGNOFF_AFTER=
 SIGNOFF_ARGS=--record` then ran on the same checkout and build: `signoff
 run` gave SIGNOFF PASS with 27 checks passing and none open (lock, frozen,
-antenna, rebuilt, levels, faults and record not applicable; the clone had
-no copy of the locked limits beside it), and every own check passed.
-`signoff run --release`, in a run of its own on the same build with the
-locked limits beside the clone, was still running when this was written. Every database of run 13
-equals run 12's byte for byte, and so does every sign-off figure (the
-record in `runs/signoff.csv` was written again unchanged). Figures are from
-run 13 unless the row says otherwise. The commits after 6279021 change only
-this README, the run records and the documents.
+antenna, rebuilt, levels, faults and record not applicable; the clone had no
+copy of the locked limits beside it), and every own check passed. `signoff
+run --release`, in a run of its own on the same build with the locked limits
+beside the clone, gave SIGNOFF PASS with 29 checks passing (lock and record
+compared; frozen, antenna, rebuilt, levels and faults not applicable). Every
+database of run 13 equals run 12's byte for byte, and so does every sign-off
+figure (the record in `runs/signoff.csv` was written again unchanged).
+Figures are from run 13 unless the row says otherwise. The commits after
+6279021 change only this README, the run records and the documents.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -88,7 +88,7 @@ test cases, self-checking bench with 100% line and branch coverage,
 constraints for the func and shift modes, the flow to a routed and streamed
 block with the team's floorplan, power grid, scan, clock tree and
 timing-repair hooks, `make signoff` with the project's own checks, the
-sign-off record in `runs/signoff.csv`, CI. Run 11 closed the clock slew
+sign-off record in `runs/signoff.csv`, CI, release 1.0. Run 11 closed the clock slew
 (the leaf split takes the tree builder's dummy loads), the data slew (long
 nets buffered after global routing), the static drop (the first row above
 each macro bank gets its supply stacks; VDD 2.35% to 1.55%, maps in
@@ -110,19 +110,28 @@ every corner (worst +2.5 ps), and setup is +7.8 ps.
 
 Run 13, the release run, repeated all of it from a clean checkout of
 6279021 inside `make`, with the ECO stage's detailed routing in 77 minutes
-at a peak of 40.1 GB (record in `runs/run13_release.rst`); its
-`--release` run was still going when this was written.
+at a peak of 40.1 GB, and release 1.0 is declared on it (record in
+`runs/run13_release.rst`).
 
-Open, and not a bar of the release: the shift sessions of the flow still
-choose their own input reference, so the lane and scan inputs reach the ECO
-with up to 28 ps of hold to mend; the flow-side fix (timing each input from
-a register of another tree, as sign-off's choice may) is written down in run
-12's record and not made, so that the release run repeats run 12. The cell
-count stays above the required 50,000, though the command's size check
-passes, so it is listed here only. Sign-off's clock_skew figure reads
-94.1 ps; it is a figure of the command, not held to a limit, and the
-project holds the specification's 80 ps as the spread of the sinks'
-arrivals (own clock report). `signoff/pending` is empty.
+Open, and not a bar of the release: the mutants check passes with six
+survivors that no test catches yet, each a weakness of the bench with no
+better test written: register_file.sv line 217 (`!command_write` stuck at 0,
+read returns), repetition_buffer.sv line 68 (period_index bit 12 stuck at
+0), metric_divider.sv line 105 (a loaded bit stuck at 0 in divider 0),
+doppler_precomp.sv line 486 (stage_valid[2] inverted as the cosine
+register's enable), peak_tracker.sv line 118 (the stale term of stage 2
+stuck at 0) and lane_align.sv line 142 (the reset term of the buffer error
+event stuck at 1), from the release run's mutants check. Also open: the
+shift sessions of the flow still choose their own input reference, so the
+lane and scan inputs reach the ECO with up to 28 ps of hold to mend; the
+flow-side fix (timing each input from a register of another tree, as
+sign-off's choice may) is written down in run 12's record and not made, so
+that the release run repeats run 12. The cell count stays above the required
+50,000, though the command's size check passes, so it is listed here only.
+Sign-off's clock_skew figure reads 94.1 ps; it is a figure of the command,
+not held to a limit, and the project holds the specification's 80 ps as the
+spread of the sinks' arrivals (own clock report). `signoff/pending` is
+empty.
 
 ## Use
 

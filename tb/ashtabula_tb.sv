@@ -1142,7 +1142,9 @@ module ashtabula_tb;
   // New data and settings, written to the registers. windows pulses come
   // interval sample periods apart, each window closing before the next pulse.
   task automatic short_prepare(input int windows, input int interval, input int start_low,
-                               input int start_high, input bit doppler, input bit every_beam = 1'b0);
+                               input int start_high, input bit doppler, input bit every_beam = 1'b0,
+                               input int amplitude_low = 8, input int amplitude_high = 127,
+                               input int threshold_high = 60);
     real frequency [16];
     short_windows = windows;
     short_interval = interval;
@@ -1152,7 +1154,7 @@ module ashtabula_tb;
     if (windows > 1 && short_start + short_length + 1 > interval)
       short_length = 1;
     // rho of a repeated beam grows as (n - 255) / 768, so keep T below it
-    short_threshold = int'(random_range(0, 60));
+    short_threshold = int'(random_range(0, threshold_high));
     short_shift = doppler ? 8 : 0;
     short_samples = (windows - 1) * interval + short_start + short_length + 4;
     if (short_samples > SHORT_MAX)
@@ -1164,7 +1166,7 @@ module ashtabula_tb;
     end
     for (int beam = 0; beam < 16; beam++) begin
       int amplitude;
-      amplitude = int'(random_range(8, 127));
+      amplitude = int'(random_range(amplitude_low, amplitude_high));
       for (int n = 0; n < short_samples; n++) begin
         logic signed [7:0] value_i;
         logic signed [7:0] value_q;
@@ -2113,6 +2115,12 @@ module ashtabula_tb;
     // ---- window base of pulses off the sample period
     window_phase_check();
 
+    // ---- pulses that cut open windows
+    window_cut_check();
+
+    // ---- rho at a low signal level
+    low_level_check();
+
     // ---- frequencies programmed before a lane reset still apply
     nco_after_lane_reset();
 
@@ -2285,6 +2293,128 @@ module ashtabula_tb;
                         base[p], latency - base_latency));
       end
     end
+  endtask
+
+  // Stream timing of the specification: the release cycle comes two cycles
+  // after the pulse's own, makes the read of word 0 and reads again every
+  // 36 cycles, and strobe i of sample index n reaches the peak tracker 68
+  // cycles after its read, 9 i cycles into the sample period.
+  function automatic longint tracker_cycle(input longint index, input int position);
+    return link_pulse_cycle + 2 + 144 * index + 9 * position + 68;
+  endfunction
+
+  // Window base of a pulse driven after core edge pulse_cycle: the first
+  // read with k mod 4 = 0 after the cycle of the registered pulse
+  function automatic longint pulse_base(input longint pulse_cycle);
+    if (pulse_cycle <= link_pulse_cycle)
+      return 0;
+    return (pulse_cycle - link_pulse_cycle + 143) / 144;
+  endfunction
+
+  // Pulses inside open windows. Each pulse after the first latches while the
+  // window before it is still closing, from four cycles before to four after
+  // strobe 7 of its last index reaches the peak tracker, one cycle apart over
+  // the nine pulses, so the latch meets every cycle of a strobe slot. A beam
+  // reports only when its report is written before the latch, and either way
+  // when it is written in the latch cycle. The last window runs to its end.
+  task automatic window_cut_check();
+    localparam int CUTS = 9;
+    longint pulse [CUTS + 1];
+    longint latch [CUTS + 1];
+    int     step [CUTS + 1];
+    int     required [CUTS + 1];
+    int     optional [CUTS + 1];
+    int     next;
+    logic [31:0] status;
+    relink_lanes();
+    reg_write(ADDR_STATUS, 32'h0000_000E);
+    program_quiet_window(2, 1);
+    fill_quiet_words(4 * 64);
+    plan_random_link(first_free_pulse_cycle(), 4, 2000, 14000);
+    compare_reports = 1'b0;
+    expected_base = int'(report_count);
+
+    // pulse cycles and the reports that each window must give
+    pulse[0] = link_pulse_cycle;
+    latch[0] = pulse[0] + 2;
+    for (int w = 0; w <= CUTS; w++) begin
+      longint last_index;
+      last_index = pulse_base(pulse[w]) + 2;
+      required[w] = 16;
+      optional[w] = 0;
+      step[w] = 0;
+      if (w < CUTS) begin
+        // the last step is 0, whose new window then runs to its end
+        step[w] = (w + 5) % 9 - 4;
+        latch[w + 1] = tracker_cycle(last_index, 7) + step[w];
+        pulse[w + 1] = latch[w + 1] - 2;
+        required[w] = 0;
+        for (int position = 0; position < 16; position++) begin
+          longint written;
+          written = tracker_cycle(last_index, position) + 3;
+          if (written < latch[w + 1])
+            required[w]++;
+          else if (written == latch[w + 1])
+            optional[w]++;
+        end
+      end
+    end
+
+    // one pulse at a time, each armed well before its cycle
+    for (int w = 0; w <= CUTS; w++) begin
+      if (w > 0)
+        wait_core_cycles(pulse[w] - core_cycle - 20);
+      start_frames(pulse[w], 0, 1);
+    end
+    wait_core_cycles(tracker_cycle(pulse_base(pulse[CUTS]) + 2, 15) - core_cycle + 100);
+
+    // A window's reports reach the port a few cycles after they are written,
+    // and the next window's first hypothesis comes at least 356 cycles after
+    // its latch, so 200 cycles after a latch divide the two.
+    next = expected_base;
+    for (int w = 0; w <= CUTS; w++) begin
+      longint boundary;
+      int seen;
+      int wrong;
+      boundary = (w < CUTS) ? latch[w + 1] + 200 : core_cycle + 1;
+      seen = 0;
+      wrong = 0;
+      while (next < report_count && report_cycle[next] < boundary) begin
+        if (report_word[next] !== {beam_at(seen % 16), 60'h0})
+          wrong++;
+        seen++;
+        next++;
+      end
+      if (w < CUTS)
+        check(wrong == 0 && seen >= required[w] && seen <= required[w] + optional[w],
+              {$sformatf("window cut %0d, latch %0d cycles after strobe 7 of the last index: %0d reports in strobe order, %0d predicted",
+                         w, step[w], seen, required[w]), optional[w] > 0 ? " or one more" : ""});
+      else
+        check(wrong == 0 && seen == 16,
+              $sformatf("window after the last cut: %0d of 16 reports in strobe order", seen));
+    end
+    check(next == report_count, $sformatf("window cuts: %0d reports after the last window", report_count - next));
+    read_status(status);
+    check(status[3:0] === 4'b0001, $sformatf("window cuts: STATUS %h, aligned, no error", status));
+  endtask
+
+  // Normalization at a low signal level. Amplitudes of 1 and 2 just after
+  // the first repetition keep 3EF between about 10^4 and 10^5, so a few tens
+  // of units of M move rho by one, where a full-scale signal (3EF near 10^12)
+  // leaves every low bit of M below rho's floor. A threshold of at most 4
+  // lets most beams report their rho.
+  task automatic low_level_check();
+    logic [31:0] status;
+    longint latency;
+    relink_lanes();
+    reg_write(ADDR_STATUS, 32'h0000_000E);
+    short_prepare(1, 1, 258, 262, 1'b0, 1'b0, 1, 2, 4);
+    if (short_detections < 8)
+      fail($sformatf("low signal level: %0d detections predicted, too few to check rho", short_detections));
+    plan_random_link(first_free_pulse_cycle(), 4, 2000, 14000);
+    short_session("low signal level", latency);
+    read_status(status);
+    check(status[3:0] === 4'b0001, $sformatf("low signal level: STATUS %h, aligned, no error", status));
   endtask
 
   // Program all 16 frequencies, reset lane 2 alone, restart: the reports of

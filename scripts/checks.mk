@@ -48,7 +48,7 @@ endef
 .PHONY: four-state four-state-demo scan-shift scan-shift-demo \
         clock-report clock-report-demo gray-table gray-table-demo \
         clock-slew clock-slew-demo utilization utilization-demo \
-        restart-table restart-table-demo
+        restart-table restart-table-demo long-window long-window-demo
 
 # ----------------------------------------------------------------------------
 # RTL
@@ -60,6 +60,17 @@ four-state:
 # no reset must find rpt_valid unknown
 four-state-demo:
 	$(checks_root)/scripts/four_state_reset.sh --demo
+
+# Bench run over a window of 65,600 samples, delays up to bit 16
+LONG_WINDOW_OUT ?= $(CHECK_OUT)/long_window
+
+long-window:
+	LONG_WINDOW_OUT=$(LONG_WINDOW_OUT) $(checks_root)/scripts/long_window.sh
+
+# The same run on an RTL copy whose repetition buffer has period_index[12]
+# stuck at 0 must report a wrong delay
+long-window-demo:
+	LONG_WINDOW_OUT=$(LONG_WINDOW_OUT) $(checks_root)/scripts/long_window.sh --demo
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -36,9 +36,10 @@ signoff_spef     := CHECK_SPEF_SLOW=$(signoff_out)/parasitics/SS.spef \
 
 # Check name (the key of its row in signoff/pending), make target and the
 # variables that point it at the routed block
-signoff_checks := four_state scan_shift gray_table restart_table clock_report clock_slew utilization handoff
+signoff_checks := four_state long_window scan_shift gray_table restart_table clock_report clock_slew utilization handoff
 
 signoff_target.four_state   := four-state
+signoff_target.long_window  := long-window
 signoff_target.scan_shift   := scan-shift
 signoff_target.gray_table   := gray-table
 signoff_target.restart_table := restart-table
@@ -48,6 +49,7 @@ signoff_target.utilization  := utilization
 signoff_target.handoff      := handoff
 
 signoff_vars.four_state     := FOUR_STATE_WORK=$(signoff_own)/four_state
+signoff_vars.long_window    := LONG_WINDOW_OUT=$(signoff_own)/long_window
 signoff_vars.scan_shift     := SCAN_SHIFT_DB=$(signoff_results)/6_final.odb \
                                SCAN_SHIFT_WORK=$(signoff_own)/scan_shift
 signoff_vars.gray_table     := CHECK_DB=$(signoff_layout) $(signoff_spef)

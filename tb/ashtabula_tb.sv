@@ -384,6 +384,7 @@ module ashtabula_tb;
   int     lane_word_total;
   int     lane_word_first;        // case word of lane word 0, for the second session
   logic [32:0] lane_words   [4][MAX_WORDS];
+  bit     lane_words_computed;    // words from long_window_word, too many to store
 
   function automatic logic [32:0] lane_word_at(input int lane, input longint edge_ps);
     longint offset;
@@ -396,6 +397,8 @@ module ashtabula_tb;
     k = offset / lane_period_ps - 1;
     if (k < 0)
       return {1'b1, MARKER_WORD};
+    if (k < lane_word_total && lane_words_computed)
+      return long_window_word(lane, int'(k));
     if (k < lane_word_total)
       return lane_words[lane][lane_word_first + k];
     return {1'b1, IDLE_WORD};
@@ -2514,6 +2517,349 @@ module ashtabula_tb;
   endtask
 
   // ==========================================================================
+  // Long window run
+  // ==========================================================================
+  // One window from sample index 2 over 65,600 samples, so that a delay uses
+  // bit 16 of its field and the peaks fall at indices that set bits 12 to
+  // 16. Seven beams carry a preamble of five repetitions, two carry low
+  // noise and the rest are zero. No stored case reaches index 65,536, and
+  // its lane words would not fit in lane_words, so the words are made on the
+  // fly and the reports are predicted here over all three lags.
+  localparam int LONG_START      = 2;
+  localparam int LONG_LENGTH     = 65600;
+  localparam int LONG_SAMPLES    = LONG_START + LONG_LENGTH + 16;
+  localparam int LONG_REPEATS    = 5;
+  localparam int LONG_NOISE_SPAN = 1021;
+
+  // Planted beams: first sample before a random offset of up to 31, quarter
+  // turns per repetition, and amplitude, where 0 is full scale. The first
+  // plateau point comes 1023 samples after the first sample.
+  int long_plant_beam      [7] = '{5, 13, 2, 8, 7, 11, 0};
+  int long_plant_first     [7] = '{64520, 64540, 3300, 12000, 20000, 53000, 0};
+  int long_plant_turns     [7] = '{0, 2, 1, 3, 1, 0, 2};
+  int long_plant_amplitude [7] = '{0, 0, 0, 100, 40, 12, 0};
+  int long_noise_beam      [2] = '{3, 14};
+
+  int                 long_first     [16];    // -1 where no preamble is planted
+  int                 long_turn      [16];
+  bit                 long_noise     [16];
+  logic signed [15:0] long_pattern_i [16][256];
+  logic signed [15:0] long_pattern_q [16][256];
+  logic signed [15:0] long_noise_i   [16][LONG_NOISE_SPAN];
+  logic signed [15:0] long_noise_q   [16][LONG_NOISE_SPAN];
+  int                 long_threshold;
+  logic [63:0]        long_report    [16];
+
+  // Lane input, 16-bit I and Q
+  function automatic logic [31:0] long_input(input int beam, input int n);
+    int offset;
+    int turns;
+    logic signed [15:0] value_i;
+    logic signed [15:0] value_q;
+    logic signed [15:0] swap;
+    if (n < 0)
+      return 32'h0;
+    if (long_noise[beam])
+      return {long_noise_i[beam][n % LONG_NOISE_SPAN], long_noise_q[beam][n % LONG_NOISE_SPAN]};
+    offset = n - long_first[beam];
+    if (long_first[beam] < 0 || offset < 0 || offset >= 256 * LONG_REPEATS)
+      return 32'h0;
+    value_i = long_pattern_i[beam][offset % 256];
+    value_q = long_pattern_q[beam][offset % 256];
+    turns = (long_turn[beam] * (offset / 256)) % 4;
+    for (int turn = 0; turn < turns; turn++) begin
+      swap = value_i;
+      value_i = -value_q;
+      value_q = swap;
+    end
+    return {value_i, value_q};
+  endfunction
+
+  // Word k of a lane carries beam 4N + k mod 4, sample k div 4
+  function automatic logic [32:0] long_window_word(input int lane, input int k);
+    return {1'b0, long_input(4 * lane + k % 4, k / 4)};
+  endfunction
+
+  // Pre-compensation with every frequency word at 0 and no shift: the angle
+  // stays 0, so c = COS[0] = 32767, s = 0 and t = 15
+  function automatic int long_requantize(input logic signed [15:0] value);
+    longint z;
+    z = (longint'(value) * 32767 + 16384) >>> 15;
+    return (z > 127) ? 127 : (z < -127) ? -127 : int'(z);
+  endfunction
+
+  // Expected reports in strobe order
+  task automatic long_window_expected();
+    int bin_count;
+    longint twiddle_r [32];
+    longint twiddle_i [32];
+    bin_count = (config_columns >= 6 && config_columns <= 10) ? 3 * config_columns : 24;
+    for (int m = 0; m < bin_count; m++) begin
+      twiddle_r[m] = table_value(1024.0 * $cos(TWO_PI * m / bin_count));
+      twiddle_i[m] = table_value(1024.0 * $sin(TWO_PI * m / bin_count));
+    end
+
+    for (int position = 0; position < 16; position++) begin
+      int beam;
+      int x_i [5];
+      int x_q [5];
+      longint lag_r [4];
+      longint lag_i [4];
+      longint near;
+      longint far;
+      bit found;
+      int peak_rho;
+      int peak_bin;
+      int peak_delay;
+      longint peak_energy;
+      beam = beam_at(position);
+      for (int k = 1; k <= 3; k++) begin
+        lag_r[k] = 0;
+        lag_i[k] = 0;
+      end
+      near = 0;
+      far = 0;
+      found = 1'b0;
+      peak_rho = 0;
+      peak_bin = 0;
+      peak_delay = 0;
+      peak_energy = 0;
+
+      for (int n = 0; n < LONG_START + LONG_LENGTH; n++) begin
+        int d;
+        longint best;
+        int best_bin;
+
+        // x(n - 256 j), zero before the release
+        for (int j = 0; j <= 4; j++) begin
+          logic [31:0] word;
+          word = long_input(beam, n - 256 * j);
+          x_i[j] = long_requantize(word[31:16]);
+          x_q[j] = long_requantize(word[15:0]);
+        end
+
+        // sums
+        for (int k = 1; k <= 3; k++) begin
+          lag_r[k] += x_i[0] * x_i[k] + x_q[0] * x_q[k] - (x_i[1] * x_i[k + 1] + x_q[1] * x_q[k + 1]);
+          lag_i[k] += x_q[0] * x_i[k] - x_i[0] * x_q[k] - (x_q[1] * x_i[k + 1] - x_i[1] * x_q[k + 1]);
+        end
+        near += x_i[0] * x_i[0] + x_q[0] * x_q[0] - x_i[1] * x_i[1] - x_q[1] * x_q[1];
+        far  += x_i[1] * x_i[1] + x_q[1] * x_q[1] - x_i[4] * x_i[4] - x_q[4] * x_q[4];
+
+        // zero lag sums give M = 0 in every bin, which never passes
+        d = n - LONG_START;
+        if (d < 0 || (lag_r[1] == 0 && lag_i[1] == 0 && lag_r[2] == 0 && lag_i[2] == 0
+                      && lag_r[3] == 0 && lag_i[3] == 0))
+          continue;
+
+        // best bin, the lowest of equal magnitudes
+        best = -1;
+        best_bin = 0;
+        for (int b = 0; b < bin_count; b++) begin
+          longint sum_r;
+          longint sum_i;
+          longint magnitude;
+          sum_r = 0;
+          sum_i = 0;
+          for (int k = 1; k <= 3; k++) begin
+            int m;
+            m = (b * k) % bin_count;
+            sum_r += lag_r[k] * twiddle_r[m] + lag_i[k] * twiddle_i[m];
+            sum_i += lag_i[k] * twiddle_r[m] - lag_r[k] * twiddle_i[m];
+          end
+          sum_r = sum_r >>> 10;
+          sum_i = sum_i >>> 10;
+          magnitude = sum_r * sum_r + sum_i * sum_i;
+          if (magnitude > best) begin
+            best = magnitude;
+            best_bin = b;
+          end
+        end
+
+        // pass, rho and peak
+        if (4096 * best > longint'(long_threshold) * 3 * near * far) begin
+          int rho;
+          rho = (near * far == 0) ? 0 : int'((4096 * best) / (3 * near * far));
+          if (rho > 4095)
+            rho = 4095;
+          if (!found || rho > peak_rho) begin
+            found = 1'b1;
+            peak_rho = rho;
+            peak_bin = best_bin;
+            peak_delay = d;
+            peak_energy = near;
+          end
+        end
+      end
+
+      if (found)
+        long_report[position] = {4'(beam), 1'b1, 5'(peak_bin), 17'(peak_delay), 12'(peak_rho),
+                                 energy_code(peak_energy), 9'h0};
+      else
+        long_report[position] = {4'(beam), 60'h0};
+    end
+  endtask
+
+  task automatic long_window_prepare();
+    for (int beam = 0; beam < 16; beam++) begin
+      long_first[beam] = -1;
+      long_turn[beam] = 0;
+      long_noise[beam] = 1'b0;
+    end
+
+    // preambles, +-32767 at full scale
+    foreach (long_plant_beam[i]) begin
+      int beam;
+      int amplitude;
+      beam = long_plant_beam[i];
+      amplitude = long_plant_amplitude[i];
+      long_first[beam] = long_plant_first[i] + int'(random_range(0, 31));
+      long_turn[beam] = long_plant_turns[i];
+      for (int s = 0; s < 256; s++) begin
+        if (amplitude == 0) begin
+          long_pattern_i[beam][s] = random_range(0, 1) ? 16'sd32767 : -16'sd32767;
+          long_pattern_q[beam][s] = random_range(0, 1) ? 16'sd32767 : -16'sd32767;
+        end else begin
+          long_pattern_i[beam][s] = 16'(random_range(-amplitude, amplitude));
+          long_pattern_q[beam][s] = 16'(random_range(-amplitude, amplitude));
+        end
+      end
+    end
+
+    // noise of period 1021
+    foreach (long_noise_beam[i]) begin
+      int beam;
+      beam = long_noise_beam[i];
+      long_noise[beam] = 1'b1;
+      for (int s = 0; s < LONG_NOISE_SPAN; s++) begin
+        long_noise_i[beam][s] = 16'(random_range(-3, 3));
+        long_noise_q[beam][s] = 16'(random_range(-3, 3));
+      end
+    end
+
+    long_threshold = int'(random_range(1024, 3072));
+    long_window_expected();
+  endtask
+
+  function automatic string field_name(input int field);
+    case (field)
+      0:       return "beam";
+      1:       return "detected";
+      2:       return "bin";
+      3:       return "delay";
+      4:       return "rho";
+      5:       return "exponent";
+      6:       return "mantissa";
+      default: return "spare";
+    endcase
+  endfunction
+
+  function automatic int field_value(input logic [63:0] word, input int field);
+    case (field)
+      0:       return int'(word[63:60]);
+      1:       return int'(word[59]);
+      2:       return int'(word[58:54]);
+      3:       return int'(word[53:37]);
+      4:       return int'(word[36:25]);
+      5:       return int'(word[24:19]);
+      6:       return int'(word[18:9]);
+      default: return int'(word[8:0]);
+    endcase
+  endfunction
+
+  task automatic test_long_window();
+    logic [31:0] status;
+    logic [16:0] index_bits;
+    longint last_cycle;
+    int predicted_long;
+    int seen_long;
+    int matched;
+    string planted;
+    power_on();
+    ready_percent = 75;
+    long_window_prepare();
+
+    // predicted peaks cover index bits 12 to 16
+    index_bits = '0;
+    predicted_long = 0;
+    for (int i = 0; i < 16; i++)
+      if (long_report[i][59]) begin
+        index_bits |= 17'(long_report[i][53:37] + LONG_START);
+        predicted_long += long_report[i][53];
+      end
+    check(index_bits[16:12] == 5'b11111 && predicted_long > 0,
+          $sformatf("long window: predicted peaks set index bits 12 to 16 (%b), %0d delays above 65,535",
+                    index_bits[16:12], predicted_long));
+
+    // registers
+    reg_write(ADDR_THRESHOLD, long_threshold);
+    reg_write(ADDR_START, LONG_START);
+    reg_write(ADDR_LENGTH, LONG_LENGTH);
+    reg_write(ADDR_SHIFT, 32'h0);
+    for (int beam = 0; beam < 16; beam++)
+      reg_write(ADDR_NCO + 12'(4 * beam), 32'h0);
+    reg_write(ADDR_STATUS, 32'h0000_000E);
+
+    // link start and lane words
+    lane_words_computed = 1'b1;
+    lane_word_first = 0;
+    lane_word_total = 4 * LONG_SAMPLES;
+    plan_random_link(first_free_pulse_cycle(), 4, 2000, 14000);
+    planted = "";
+    foreach (long_plant_beam[i])
+      planted = {planted, $sformatf(" %0d@%0d", long_plant_beam[i], long_first[long_plant_beam[i]])};
+    note($sformatf("long window: start %0d, length %0d, threshold %0d, preambles (beam@first sample)%s, lane latency %0.3f ns",
+                   LONG_START, LONG_LENGTH, long_threshold, planted, real'(link_latency_ps) / 1000.0));
+
+    // The run outlasts the bench's time limit of 1.5 ms, so the watchdog's
+    // limit moves to just past the window's last report.
+    last_cycle = link_pulse_cycle + 2 + 144 * longint'(LONG_START + LONG_LENGTH) + 3000;
+    deadline_ps = core_edge_ps(last_cycle + 20000);
+
+    // one pulse, window base 0
+    expected_base = int'(report_count);
+    expected_count = 16;
+    for (int i = 0; i < 16; i++)
+      expected_report[i] = long_report[i];
+    report_errors = 0;
+    compare_reports = 1'b1;
+    start_frames(link_pulse_cycle, 0, 1);
+    wait_reports(last_cycle, "long window");
+    wait_core_cycles(100);
+    close_reports("long window");
+    lane_words_computed = 1'b0;
+
+    // every field of every report
+    matched = 0;
+    seen_long = 0;
+    for (int i = 0; i < 16 && expected_base + i < report_count; i++) begin
+      logic [63:0] seen;
+      int wrong;
+      seen = report_word[expected_base + i];
+      wrong = 0;
+      for (int field = 0; field < 8; field++)
+        if (field_value(seen, field) != field_value(long_report[i], field)) begin
+          wrong++;
+          fail($sformatf("long window, beam %0d: %s %0d, model %0d", long_report[i][63:60], field_name(field),
+                         field_value(seen, field), field_value(long_report[i], field)));
+        end
+      if (wrong == 0) begin
+        matched++;
+        seen_long += (seen[59] && seen[53]);
+        pass_note($sformatf("long window, report %0d: %s", i, report_text(seen)));
+      end
+    end
+    check(matched == 16 && seen_long > 0,
+          $sformatf("long window: %0d of 16 reports equal the model in every field, %0d with a delay above 65,535",
+                    matched, seen_long));
+
+    // status after the window
+    read_status(status);
+    check(status[3:0] === 4'b0001, $sformatf("long window: STATUS %h after the window (aligned, no error)", status));
+    expect_reg(ADDR_DROPS, 32'hFFFF_FFFF, 32'h0, "long window: DROP_COUNT");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -2582,6 +2928,7 @@ module ashtabula_tb;
     deadline_ps = 64'd1_500_000_000;
     lane_word_total = 0;
     lane_word_first = 0;
+    lane_words_computed = 1'b0;
     last_reset_release_ps = 0;
     apb_abort = 1'b0;
     shadow_clear();
@@ -2613,6 +2960,7 @@ module ashtabula_tb;
       "resets":   test_resets();
       "apb":      test_apb();
       "backpressure": test_backpressure();
+      "long-window": test_long_window();
       default:    test_cases();
     endcase
     finish_bench();

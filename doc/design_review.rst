@@ -17,8 +17,10 @@ the run that covers it. The testbench runs are named by their test:
 workload, restart, resets, apb, backpressure, session2, burst-beam5,
 interferer, plateau, zero and fullscale. The last six replay the model's cases
 in tests/cases and check every report against the reference model. All of them
-pass on the RTL, last in the bench of run 13 (the release run), and the
-restart run passes on the final netlist there too. model/check_model.py is
+pass on the RTL, last in the bench of run 14, and the restart run passes
+on the final netlist there too. The long-window run, an own check of
+``make signoff`` that no bench run of the sign-off command names, covers
+a window over 65,536 samples. model/check_model.py is
 the model's self-check. A run marked planned has not been run yet; none is
 left.
 
@@ -119,8 +121,10 @@ left.
        more than the 64-bit report.
      - moderate
      - 12-bit rho, 16-bit floating energy and a 17-bit delay.
-     - fullscale, and model/check_model.py for a window over 65,536
-       samples
+     - fullscale, model/check_model.py, and the long-window run (own
+       check, run 14: one window of 65,600 samples, delays of 65,562 and
+       65,582 and every field of the 16 reports equal to the bench's
+       model, LONG-WINDOW PASS)
    * - R10
      - Buffer fields in beam order do not match the arrival order, so a
        shifted word pairs six of eight beams with another beam's history.

@@ -27,13 +27,15 @@ Run  Commit   Stage reached     WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  C
 11   2cbeb50  sign-off          +8.9      0.0        -4.0       0         0    89,355   13,249
 12   4c5f02a  sign-off          +7.8      0.0        +2.5       0         0    89,355   13,249
 13   6279021  release           +7.8      0.0        +2.5       0         0    89,355   13,249
+14   d884eac  sign-off (bench)  +7.8      0.0        +2.5       0         0    89,355   13,249
 ===  =======  ================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
-swap and the taps. Timing of runs 8 to 13 is the sign-off command's on extracted
+swap and the taps. Timing of runs 8 to 14 is the sign-off command's on extracted
 parasitics in the func mode, hold at the fast corner; their shift-mode hold is
 in their records. Run 12 is the ECO stage on run 11's routed block. Run 13 is the release run
-from a clean checkout, whose databases equal run 12's. Overflow is the global router's, where it was run on the
+from a clean checkout, whose databases equal run 12's. Run 14 changes the bench
+and the own checks only, and signs off run 13's block again. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records
@@ -58,4 +60,5 @@ Run  Record
 11   run11_leaf_order.rst
 12   run12_eco_stage.rst
 13   run13_release.rst
+14   run14_bench_tests.rst
 ===  ============================

@@ -27,7 +27,12 @@ compared; frozen, antenna, rebuilt, levels and faults not applicable). Every
 database of run 13 equals run 12's byte for byte, and so does every sign-off
 figure (the record in `runs/signoff.csv` was written again unchanged).
 Figures are from run 13 unless the row says otherwise. The commits after
-6279021 change only this README, the run records and the documents.
+6279021 change the testbench, the project's own checks, this README, the run
+records and the documents, and none of the RTL, constraints or flow. Run 14
+(commit d884eac, record in `runs/run14_bench_tests.rst`) ran `make signoff`
+again on run 13's block with the stronger bench and the new long-window
+check: SIGNOFF PASS, every own check passing, and every sign-off figure equal
+to run 13's but the mutants shares.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -51,7 +56,8 @@ Figures are from run 13 unless the row says otherwise. The commits after
 | Crossings | every crossing has a scheme and its structure | pass | run 13, `signoff` crossings |
 | Scan chains | 8, within 10% | 8 chains of 2,220 to 2,222 flops, reordered by clock leaf after the tree; shift simulation passes on the routed netlist | run 13 |
 | Coverage | 90% of lines and branches | 100% of lines and branches | run 13 |
-| Mutants | 85% of all, 70% of control | 90% of all, 85% of control | run 13 |
+| Mutants | 85% of all, 70% of control | 93.3% of all (28 of 30), 90% of control (18 of 20) | run 14, `signoff` mutants |
+| Long window (review finding R9) | a window over 65,536 samples, each report field against the model | delays of 65,562 and 65,582, all 16 reports equal in every field | run 14, `make long-window` |
 | Restarts | equal frame-pulse latency, lane latency at most 70.53 ns | six restarts at 77 core cycles each, lane latency at most 51.011 ns, on RTL and the final netlist | run 13, restart table |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | every view built and read back | run 13, `make handoff` |
 | Die area | at most 48,170 um2 (locked goal) | 48,169 um2 (432.989 x 111.247 um) | run 13, `signoff` goals |
@@ -113,15 +119,24 @@ Run 13, the release run, repeated all of it from a clean checkout of
 at a peak of 40.1 GB, and release 1.0 is declared on it (record in
 `runs/run13_release.rst`).
 
-Open, and not a bar of the release: the mutants check passes with six
-survivors that no test catches yet, each a weakness of the bench with no
-better test written: register_file.sv line 217 (`!command_write` stuck at 0,
-read returns), repetition_buffer.sv line 68 (period_index bit 12 stuck at
-0), metric_divider.sv line 105 (a loaded bit stuck at 0 in divider 0),
-doppler_precomp.sv line 486 (stage_valid[2] inverted as the cosine
-register's enable), peak_tracker.sv line 118 (the stale term of stage 2
-stuck at 0) and lane_align.sv line 142 (the reset term of the buffer error
-event stuck at 1), from the release run's mutants check. Also open: the
+Run 14 strengthened the bench after the release. Two new checks in the apb
+run (windows cut at every cycle of a strobe slot, and rho at a low signal
+level) catch two of the release run's six mutant survivors, and the
+long-window run, an own check of `make signoff`, gives review finding R9
+its window over 65,536 samples and catches a third. The own checks that
+load both corners in one timer session (clock report, Gray-bus table) were
+run again with one corner a session on run 13's block and gave the same
+figures at both corners.
+
+Open, and not a bar of the release: the mutants check passes with four
+survivors. repetition_buffer.sv line 68 (period_index bit 12 stuck at 0)
+needs a window past sample index 4,096, which only the long-window run
+reaches, beyond the bench's time budget, so the command's check still
+lists it. For register_file.sv line 217 (`!command_write` stuck at 0, read
+returns), doppler_precomp.sv line 486 (stage_valid[2] inverted as the
+cosine register's enable) and lane_align.sv line 142 (the reset term of the
+buffer error event stuck at 1) no legal stimulus was found that reaches an
+output; the reasoning is in run 14's record, and it is not a proof. Also open: the
 shift sessions of the flow still choose their own input reference, so the
 lane and scan inputs reach the ECO with up to 28 ps of hold to mend; the
 flow-side fix (timing each input from a register of another tree, as
@@ -137,7 +152,7 @@ empty.
 
 The tools the project needs are `signoff` (the project's sign-off command),
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang,
-Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+Verilator, Icarus Verilog, KLayout, jq and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
@@ -146,9 +161,10 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement |
 | `make cts route final` | clock tree, routing, fill, the ECO stage (clock window swaps, hold buffers with detailed routing again, swaps for the last hold misses; `FLOW_ECO=0` leaves it out) and GDS |
-| `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, scan shift, Gray-bus table, restart table, clock report, clock-pin slew, utilization and SLVT share, hand-off views), with a drop map of each rail; summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
+| `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, long-window run, scan shift, Gray-bus table, restart table, clock report, clock-pin slew, utilization and SLVT share, hand-off views), with a drop map of each rail; summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
 | `signoff run signoff/ashtabula.toml --release --out build/signoff/release` | the release bars on the built block, nothing open; a run of its own, since the command takes `--record` and `--release` only apart |
 | `make handoff` | hand-off views in `build/handoff` from the routed block and sign-off's parasitics, each read back |
+| `make long-window` | the bench's long-window run on the RTL (a window of 65,600 samples); `make long-window-demo` must see it fail on a mutated RTL copy |
 | `make hold-buffers` | hold buffers of the routed block by what they feed |
 | `make pin-map` | the pin table by edge of the routed block |
 

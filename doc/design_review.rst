@@ -67,8 +67,8 @@ left.
        a sticky error.
      - restart: six restarts with the last lane's phase drawn at random, the
        others 0 to 4 words ahead, input delays of 2 and 14 ns, and a 15-point
-       phase sweep. Lane latency at most 66.3 ns, spread 0 cycles. Gray-bus
-       table from extracted parasitics, run 13 (release): longest bit
+       phase sweep. Lane latency at most 51.011 ns, spread 0 cycles (run 14).
+       Gray-bus table from extracted parasitics, run 13 (release): longest bit
        326.5 ps, largest skew 212.9 ps at both corners, pass; restart table,
        run 13: 77 cycles at every restart on RTL and the final netlist, pass
    * - R5
@@ -167,8 +167,11 @@ left.
      - moderate
      - The restart run prints frame_latency_spread_cycles, locked at 0, and
        the crossing bound is locked at one core period.
-     - restart (spread 0 over 21 link starts). A release-on-arrival variant
-       would fail that figure, which is argued and not simulated.
+     - restart (spread 0 over 21 link starts), and the project fault
+       release_on_arrival, which the sign-off command plants in a copy of the
+       RTL: its restart run fails with 183 to 214 core cycles from the pulse
+       to the first report over six restarts and 167 to 219 over the phase
+       sweep
    * - R16
      - A preamble with a 72-sample cyclic prefix gives 73 hypotheses of equal
        metric, and the reported delay wanders between them.

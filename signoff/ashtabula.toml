@@ -160,3 +160,27 @@ sources.VDD = [["M9",  43.752, 30.620], ["M9", 142.952, 30.620], ["M9", 242.152,
                ["M9",  93.352, 80.620], ["M9", 192.552, 80.620], ["M9", 291.752, 80.620], ["M9", 390.952, 80.620]]
 sources.VSS = [["M9",  90.352, 30.620], ["M9", 189.552, 30.620], ["M9", 288.752, 30.620], ["M9", 394.152, 30.620],
                ["M9",  40.752, 80.620], ["M9", 139.952, 80.620], ["M9", 239.152, 80.620], ["M9", 338.352, 80.620]]
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Lanes released on data arrival, not on the frame pulse
+[[fault]]
+name    = "release_on_arrival"
+patch   = "tests/faults/release_on_arrival.patch"
+fails   = "bench:run/test=restart,seed=2"
+
+# Wait flag without reset
+[[fault]]
+name    = "apb_waiting_without_reset"
+patch   = "tests/faults/apb_waiting_without_reset.patch"
+command = "make four-state"
+says    = "apb_pready is x"
+
+# Period index bit 12 stuck at 0
+[[fault]]
+name    = "period_index_bit_12_stuck"
+patch   = "tests/faults/period_index_bit_12_stuck.patch"
+command = "make long-window"
+says    = "FAIL: long window, beam"

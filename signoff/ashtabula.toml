@@ -184,3 +184,9 @@ name    = "period_index_bit_12_stuck"
 patch   = "tests/faults/period_index_bit_12_stuck.patch"
 command = "make long-window"
 says    = "FAIL: long window, beam"
+
+# Frame pulse registered twice, every release one cycle late
+[[fault]]
+name    = "pulse_registered_twice"
+patch   = "tests/faults/pulse_registered_twice.patch"
+fails   = "bench:run/test=restart,seed=2"

@@ -45,6 +45,13 @@ module ashtabula_tb;
   localparam int     SAMPLE_EDGE_AFTER_DRIVE = 3;
   localparam longint LATENCY_LIMIT_PS        = 70530;
 
+  // The ports do not show the aligned sample, so the lane latency above rests
+  // on the release edge. The first report of a window, in slot 0, leaves 74
+  // cycles after its read cycle, and must therefore come exactly 77 cycles
+  // after the pulse.
+  localparam int     REPORT_AFTER_READ       = 74;
+  localparam longint FRAME_TO_REPORT_CYCLES  = SAMPLE_EDGE_AFTER_DRIVE + REPORT_AFTER_READ;
+
   // Frame timing: edge 0 comes 69.3 ns after the earliest launch F0 of the
   // last lane's word 0, and its t_M lies anywhere in the word after F0.
   localparam longint FRAME_AIM_PS            = 69300;
@@ -1344,6 +1351,9 @@ module ashtabula_tb;
     check(high - low == 0 && low > 0,
           $sformatf("%s: frame pulse to first report %0d to %0d core cycles over %0d link starts",
                     what, low, high, count));
+    check(low == FRAME_TO_REPORT_CYCLES && high == FRAME_TO_REPORT_CYCLES,
+          $sformatf("%s: frame pulse to first report %0d to %0d core cycles, planned release gives %0d",
+                    what, low, high, FRAME_TO_REPORT_CYCLES));
   endtask
 
   task automatic test_restart();

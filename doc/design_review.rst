@@ -17,8 +17,8 @@ the run that covers it. The testbench runs are named by their test:
 workload, restart, resets, apb, backpressure, session2, burst-beam5,
 interferer, plateau, zero and fullscale. The last six replay the model's cases
 in tests/cases and check every report against the reference model. All of them
-pass on the RTL, last in the bench of run 14, and the restart run passes
-on the final netlist there too. The long-window run, an own check of
+pass on the RTL, last in the bench of run 15b (6d75e9a), and the restart
+run passes on the final netlist, last in run 15a. The long-window run, an own check of
 ``make signoff`` that no bench run of the sign-off command names, covers
 a window over 65,536 samples. model/check_model.py is
 the model's self-check. A run marked planned has not been run yet; none is
@@ -67,7 +67,10 @@ left.
        a sticky error.
      - restart: six restarts with the last lane's phase drawn at random, the
        others 0 to 4 words ahead, input delays of 2 and 14 ns, and a 15-point
-       phase sweep. Lane latency at most 51.011 ns, spread 0 cycles (run 14).
+       phase sweep. Lane latency at most 51.011 ns, spread 0 cycles (run 14);
+       pulse to first report exactly 77 cycles (3 to the sample load, 74 to
+       the report) at all 21 link starts, which the bench requires since
+       run 15, so a release a fixed number of cycles late fails.
        Gray-bus table from extracted parasitics, run 13 (release): longest bit
        326.5 ps, largest skew 212.9 ps at both corners, pass; restart table,
        run 13: 77 cycles at every restart on RTL and the final netlist, pass
@@ -171,7 +174,8 @@ left.
        release_on_arrival, which the sign-off command plants in a copy of the
        RTL: its restart run fails with 183 to 214 core cycles from the pulse
        to the first report over six restarts and 167 to 219 over the phase
-       sweep
+       sweep (run 15); the fault pulse_registered_twice, a release one cycle
+       late, fails it with 78 cycles against 77 (run 15)
    * - R16
      - A preamble with a 72-sample cyclic prefix gives 73 hypotheses of equal
        metric, and the reported delay wanders between them.

@@ -11,31 +11,35 @@ with 5% derates, the 27 ps core uncertainty and placement parasitics; hold is
 read at the fast corner. Each run was made by ``make place-check`` on the
 commit named, unless the record says otherwise.
 
-===  =======  ================  ========  =========  =========  ========  ===  =======  ===============
-Run  Commit   Stage reached     WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Cells    Cell area (um2)
-===  =======  ================  ========  =========  =========  ========  ===  =======  ===============
-1    06a2ef2  synthesis         n/a       n/a        n/a        n/a       n/a  127,303  17,231
-2    33cab83  global placement  -469.3    -53,380.7  +13.2      0         n/a  93,943   13,097
-3    bc24bd5  global placement  -62.6     -810.1     +7.5       n/a       n/a  89,977   13,237
-4    cdb2fef  global placement  -295.0    -4,457.5   +9.9       n/a       n/a  89,977   13,237
-5    4f1ccd1  global placement  -6.6      -12.7      +9.8       n/a       n/a  89,977   13,237
-6    4f1ccd1  clock tree        -0.3      n/a        -68.9      n/a       n/a  89,977   13,237
-7    61f6652  global placement  -7.8      -14.4      +9.8       n/a       n/a  89,977   13,237
-8    9fc7854  sign-off          -1.5      -1.6       -16.1      0         0    89,977   13,237
-9    8086f5e  sign-off          +12.7     0.0        -4.1       0         0    89,355   13,249
-10   0b912ce  sign-off          +8.5      0.0        -11.2      0         0    89,355   13,249
-11   2cbeb50  sign-off          +8.9      0.0        -4.0       0         0    89,355   13,249
-12   4c5f02a  sign-off          +7.8      0.0        +2.5       0         0    89,355   13,249
-13   6279021  release           +7.8      0.0        +2.5       0         0    89,355   13,249
-14   d884eac  sign-off (bench)  +7.8      0.0        +2.5       0         0    89,355   13,249
-===  =======  ================  ========  =========  =========  ========  ===  =======  ===============
+===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
+Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Cells    Cell area (um2)
+===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
+1    06a2ef2  synthesis          n/a       n/a        n/a        n/a       n/a  127,303  17,231
+2    33cab83  global placement   -469.3    -53,380.7  +13.2      0         n/a  93,943   13,097
+3    bc24bd5  global placement   -62.6     -810.1     +7.5       n/a       n/a  89,977   13,237
+4    cdb2fef  global placement   -295.0    -4,457.5   +9.9       n/a       n/a  89,977   13,237
+5    4f1ccd1  global placement   -6.6      -12.7      +9.8       n/a       n/a  89,977   13,237
+6    4f1ccd1  clock tree         -0.3      n/a        -68.9      n/a       n/a  89,977   13,237
+7    61f6652  global placement   -7.8      -14.4      +9.8       n/a       n/a  89,977   13,237
+8    9fc7854  sign-off           -1.5      -1.6       -16.1      0         0    89,977   13,237
+9    8086f5e  sign-off           +12.7     0.0        -4.1       0         0    89,355   13,249
+10   0b912ce  sign-off           +8.5      0.0        -11.2      0         0    89,355   13,249
+11   2cbeb50  sign-off           +8.9      0.0        -4.0       0         0    89,355   13,249
+12   4c5f02a  sign-off           +7.8      0.0        +2.5       0         0    89,355   13,249
+13   6279021  release            +7.8      0.0        +2.5       0         0    89,355   13,249
+14   d884eac  sign-off (bench)   +7.8      0.0        +2.5       0         0    89,355   13,249
+15   6d75e9a  sign-off (faults)  +7.8      0.0        +2.5       0         0    89,355   13,249
+===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
-swap and the taps. Timing of runs 8 to 14 is the sign-off command's on extracted
+swap and the taps. Timing of runs 8 to 15 is the sign-off command's on extracted
 parasitics in the func mode, hold at the fast corner; their shift-mode hold is
 in their records. Run 12 is the ECO stage on run 11's routed block. Run 13 is the release run
 from a clean checkout, whose databases equal run 12's. Run 14 changes the bench
-and the own checks only, and signs off run 13's block again. Overflow is the global router's, where it was run on the
+and the own checks only, and signs off run 13's block again. Run 15 adds the
+project faults and the bench's 77-cycle check; its figures are those of
+run 15a at b47b772 on run 13's block, and run 15b at 6d75e9a ran the
+function checks and the faults only. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records
@@ -61,4 +65,5 @@ Run  Record
 12   run12_eco_stage.rst
 13   run13_release.rst
 14   run14_bench_tests.rst
+15   run15_project_faults.rst
 ===  ============================

@@ -32,7 +32,15 @@ records and the documents, and none of the RTL, constraints or flow. Run 14
 (commit d884eac, record in `runs/run14_bench_tests.rst`) ran `make signoff`
 again on run 13's block with the stronger bench and the new long-window
 check: SIGNOFF PASS, every own check passing, and every sign-off figure equal
-to run 13's but the mutants shares.
+to run 13's but the mutants shares. Run 15 (record in
+`runs/run15_project_faults.rst`) gave the command's faults check four
+project faults to judge and made the restart run hold the pulse to first
+report latency at 77 cycles: at b47b772, `make signoff SIGNOFF_AFTER=
+SIGNOFF_ARGS=--record` on run 13's block gave SIGNOFF PASS with 29 checks
+passing (faults 3 of 3; frozen, antenna, rebuilt, levels and record not
+applicable), every own check passing and the record unchanged; at 6d75e9a
+the function checks with the faults passed (faults 4 of 4). The bench,
+mutants and faults figures below are from the last of these, 6d75e9a.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -56,9 +64,10 @@ to run 13's but the mutants shares.
 | Crossings | every crossing has a scheme and its structure | pass | run 13, `signoff` crossings |
 | Scan chains | 8, within 10% | 8 chains of 2,220 to 2,222 flops, reordered by clock leaf after the tree; shift simulation passes on the routed netlist | run 13 |
 | Coverage | 90% of lines and branches | 100% of lines and branches | run 13 |
-| Mutants | 85% of all, 70% of control | 93.3% of all (28 of 30), 90% of control (18 of 20) | run 14, `signoff` mutants |
+| Mutants | 85% of all, 70% of control | 93.3% of all (28 of 30), 90% of control (18 of 20) | run 15b (6d75e9a), `signoff` mutants; the same in runs 14 and 15a |
+| Project faults (review finding R15 and three more) | each caught by the check it names | 4 of 4 caught: release on data arrival and a release one cycle late (bench restart run), APB wait flag without reset (`make four-state`), period index bit 12 stuck (`make long-window`) | run 15b (6d75e9a), `signoff` faults |
 | Long window (review finding R9) | a window over 65,536 samples, each report field against the model | delays of 65,562 and 65,582, all 16 reports equal in every field | run 14, `make long-window` |
-| Restarts | equal frame-pulse latency, lane latency at most 70.53 ns | six restarts at 77 core cycles each, lane latency at most 51.011 ns, on RTL and the final netlist | run 13, restart table |
+| Restarts | equal frame-pulse latency, lane latency at most 70.53 ns | six restarts at 77 core cycles each, lane latency at most 51.011 ns, on RTL and the final netlist; the bench requires exactly 77 cycles since run 15 | run 13, restart table; run 15b, bench |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | every view built and read back | run 13, `make handoff` |
 | Die area | at most 48,170 um2 (locked goal) | 48,169 um2 (432.989 x 111.247 um) | run 13, `signoff` goals |
 | Cells | about 50,000 | 89,355 synthesized by the command's count (102,769 placed with the tree, repair, ECO and taps) | run 13; open against the requirement |
@@ -128,11 +137,20 @@ load both corners in one timer session (clock report, Gray-bus table) were
 run again with one corner a session on run 13's block and gave the same
 figures at both corners.
 
+Run 15 gave the command's faults check four patches that it plants in a
+copy of the project: release on data arrival (review finding R15) and a
+release one cycle late, both caught by the restart run, an APB wait flag
+without its reset, caught by the four-state reset simulation, and the
+period index's bit 12 stuck at 0, caught by the long-window run. The
+restart run and its phase sweep now require the pulse to first report
+latency to be the planned 77 cycles, not only equal at every link start.
+
 Open, and not a bar of the release: the mutants check passes with four
 survivors. repetition_buffer.sv line 68 (period_index bit 12 stuck at 0)
 needs a window past sample index 4,096, which only the long-window run
 reaches, beyond the bench's time budget, so the command's check still
-lists it. For register_file.sv line 217 (`!command_write` stuck at 0, read
+lists it; the project fault period_index_bit_12_stuck shows the long-window
+run catching it. For register_file.sv line 217 (`!command_write` stuck at 0, read
 returns), doppler_precomp.sv line 486 (stage_valid[2] inverted as the
 cosine register's enable) and lane_align.sv line 142 (the reset term of the
 buffer error event stuck at 1) no legal stimulus was found that reaches an
@@ -145,8 +163,15 @@ that the release run repeats run 12. The cell count stays above the required
 50,000, though the command's size check passes, so it is listed here only.
 Sign-off's clock_skew figure reads 94.1 ps; it is a figure of the command,
 not held to a limit, and the project holds the specification's 80 ps as the
-spread of the sinks' arrivals (own clock report). `signoff/pending` is
-empty.
+spread of the sinks' arrivals (own clock report). The bench's runs take
+about 53 to 59 s in all against the command's advice of 40 s (its bench
+check passes with a note): a profile of the workload run put 84.5% of the
+simulator's instructions in the design's own logic, clock-gate latch models
+included, and 0.35% in the bench, and no run waits past its last check
+beyond 100 cycles (run 15's record, section 3). Four-state reset coverage
+by a project fault is only the APB ready output; the four-state
+simulation's own demonstration covers the report valid output.
+`signoff/pending` is empty.
 
 ## Use
 

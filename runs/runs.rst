@@ -29,6 +29,7 @@ Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  
 13   6279021  release            +7.8      0.0        +2.5       0         0    89,355   13,249
 14   d884eac  sign-off (bench)   +7.8      0.0        +2.5       0         0    89,355   13,249
 15   6d75e9a  sign-off (faults)  +7.8      0.0        +2.5       0         0    89,355   13,249
+16   6d75e9a  rebuild (ECO)      +7.8      n/a        +2.5       0         0    89,355   13,249
 ===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
@@ -39,7 +40,9 @@ from a clean checkout, whose databases equal run 12's. Run 14 changes the bench
 and the own checks only, and signs off run 13's block again. Run 15 adds the
 project faults and the bench's 77-cycle check; its figures are those of
 run 15a at b47b772 on run 13's block, and run 15b at 6d75e9a ran the
-function checks and the faults only. Overflow is the global router's, where it was run on the
+function checks and the faults only. Run 16 rebuilt the block from an
+empty build folder on a replaced machine; its timing is the ECO stage's
+slack run, and its sign-off run was stopped before a verdict. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records
@@ -66,4 +69,5 @@ Run  Record
 13   run13_release.rst
 14   run14_bench_tests.rst
 15   run15_project_faults.rst
+16   run16_rebuild.rst
 ===  ============================

@@ -40,7 +40,12 @@ SIGNOFF_ARGS=--record` on run 13's block gave SIGNOFF PASS with 29 checks
 passing (faults 3 of 3; frozen, antenna, rebuilt, levels and record not
 applicable), every own check passing and the record unchanged; at 6d75e9a
 the function checks with the faults passed (faults 4 of 4). The bench,
-mutants and faults figures below are from the last of these, 6d75e9a.
+mutants and faults figures below are from the last of these, 6d75e9a. Run
+16 (record in `runs/run16_rebuild.rst`) rebuilt the block at 6d75e9a from
+an empty build folder on a replaced machine: the ECO stage's sign-off
+slacks, the 5,751 hold buffers and the routed picture came out equal to
+run 13's; its sign-off run was stopped before a verdict, so the block's
+sign-off remains that of runs 13 and 15a.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

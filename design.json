@@ -7,6 +7,7 @@
     "rtl/reset_sync.sv",
     "rtl/reset_fanout.sv",
     "rtl/clock_gate.sv",
+    "rtl/spare_cells.sv",
     "rtl/lane_receiver.sv",
     "rtl/lane_align.sv",
     "rtl/doppler_precomp.sv",

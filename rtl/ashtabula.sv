@@ -392,4 +392,13 @@ module ashtabula
     .drop_event   (drop_event)
   );
 
+  // ==========================================================================
+  // Spare cells
+  // ==========================================================================
+  for (genvar cluster = 0; cluster < SPARE_CLUSTERS; cluster++) begin : g_spare
+    spare_cells spares (
+      .clk (core_clk)
+    );
+  end
+
 endmodule

@@ -42,6 +42,12 @@ package ashtabula_pkg;
   localparam int FIFO_PTR_W    = 5;
 
   // ------------------------------------------------------------------------
+  // Spare cells
+  // ------------------------------------------------------------------------
+  // One cluster for each point of the floorplan's spare-cell grid
+  localparam int SPARE_CLUSTERS = 48;
+
+  // ------------------------------------------------------------------------
   // Codes
   // ------------------------------------------------------------------------
   localparam logic [31:0] MARKER_CODE = 32'h4D41_524B;

@@ -57,9 +57,9 @@ module spare_cells (
   (* keep *) AO22x1_ASAP7_75t_R and_or_1 (.A1(tie_low[3]), .A2(tie_low[3]), .B1(tie_low[3]), .B2(tie_low[3]), .Y());
 
   // Flops, scan flops after the flow's swap
-  (* keep *) DFFHQNx1_ASAP7_75t_L flop_0 (.CLK(clk), .D(tie_low[3]), .QN());
-  (* keep *) DFFHQNx1_ASAP7_75t_L flop_1 (.CLK(clk), .D(tie_low[3]), .QN());
-  (* keep *) DFFHQNx1_ASAP7_75t_L flop_2 (.CLK(clk), .D(tie_low[3]), .QN());
-  (* keep *) DFFHQNx1_ASAP7_75t_L flop_3 (.CLK(clk), .D(tie_low[3]), .QN());
+  (* keep *) DFFHQNx1_ASAP7_75t_R flop_0 (.CLK(clk), .D(tie_low[3]), .QN());
+  (* keep *) DFFHQNx1_ASAP7_75t_R flop_1 (.CLK(clk), .D(tie_low[3]), .QN());
+  (* keep *) DFFHQNx1_ASAP7_75t_R flop_2 (.CLK(clk), .D(tie_low[3]), .QN());
+  (* keep *) DFFHQNx1_ASAP7_75t_R flop_3 (.CLK(clk), .D(tie_low[3]), .QN());
 
 endmodule

@@ -13,7 +13,10 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${FOUR_STATE_WORK:-$root/build/four_state}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-clock_gate_model=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit_models=()
+for group in SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020; do
+    kit_models+=("$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_$group.v")
+done
 
 die() {
     echo "FOUR-STATE FAIL: $*"
@@ -32,7 +35,9 @@ esac
 # ----------------------------------------------------------------------------
 cd "$root"
 [ -f design.json ] || die "design.json not found"
-[ -f "$clock_gate_model" ] || die "$clock_gate_model not found"
+for file in "${kit_models[@]}"; do
+    [ -f "$file" ] || die "$file not found"
+done
 mapfile -t rtl < <(jq -r '.files[]' design.json)
 [ "${#rtl[@]}" -gt 0 ] || die "design.json lists no RTL files"
 top=$(jq -r '.top' design.json)
@@ -90,10 +95,11 @@ lane_ns=$(reset_ns laneN_rst_n)
 # ----------------------------------------------------------------------------
 # Assertions are left out: Icarus does not support the concurrent ones, and
 # the immediate ones fire on the unknown state before the resets.
-# The clock gate is the kit's own model, read in place.
+# The clock gate and the spare cells are the kit's own models, read in
+# place.
 if ! iverilog -g2012 -gno-assertions -o "$work/four_state.vvp" \
         -s four_state_reset_tb \
-        scripts/four_state_reset_tb.sv "${rtl[@]}" tb/models/*.sv "$clock_gate_model" \
+        scripts/four_state_reset_tb.sv "${rtl[@]}" tb/models/*.sv "${kit_models[@]}" \
         > "$work/compile.log" 2>&1; then
     grep -v "sorry: \(ifnone\|constant selects\)" "$work/compile.log" | head -20
     die "Icarus could not build the simulation (log in $work/compile.log)"

@@ -76,8 +76,8 @@ for file in "${rtl[@]}" "${bench[@]}" "${models[@]}"; do
     [ -f "$file" ] || die "$file not found"
 done
 
-# Functional model of the kit's clock gate. The kit's own Verilog model
-# takes its inputs through the delayed nets of its specify block, which
+# Functional models of the kit's clock gate and flop. The kit's own Verilog
+# models take their inputs through the delayed nets of its specify block, which
 # Verilator leaves undriven.
 clock_gate_cell=$work/clock_gate_cell.sv
 cat > "$clock_gate_cell" << 'EOF'
@@ -99,7 +99,29 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module DFFHQNx1_ASAP7_75t_R (
+  output logic QN,
+  input  logic D,
+  input  logic CLK
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= !D;
+  end
+
+endmodule
 EOF
+
+# Combinational spare cells from the kit's own models
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+kit_models=()
+for group in SIMPLE_RVT_TT_201020 INVBUF_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020; do
+    kit_models+=("$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_$group.v")
+done
+for file in "${kit_models[@]}"; do
+    [ -f "$file" ] || die "$file not found"
+done
 
 # ----------------------------------------------------------------------------
 # Build
@@ -111,7 +133,7 @@ if ! verilator --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style
         --Mdir "$work/obj" --cc --main --exe --prefix Vbench --top-module "$bench_top" -o bench \
         --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
         -I"$root/tb" -I"$rtl_folder" -I"$root" \
-        "$clock_gate_cell" "${models[@]}" "${rtl[@]}" "${bench[@]}" \
+        "$clock_gate_cell" "${kit_models[@]}" "${models[@]}" "${rtl[@]}" "${bench[@]}" \
         > "$work/build.log" 2>&1; then
     grep "%Error" "$work/build.log" | head -10
     die "Verilator could not build the bench (log in $work/build.log)"

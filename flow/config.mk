@@ -77,10 +77,15 @@ export SYNTH_MEMORY_MAX_BITS   = 8192
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core holds the synthesized cells and the nine macros at 54%, 4:1
-export CORE_UTILIZATION   = 54
-export CORE_ASPECT_RATIO  = 0.25
-export CORE_MARGIN        = 2
+# The outline frozen at RTL freeze, where the synthesized cells and the nine
+# macros filled the core at 54%, 4:1, with a margin of 2 um. Derived from the
+# synthesized area again, it grew by 334 um2 with the spare cells and broke
+# the die area limit (48,503 um2), so it is given here.
+export DIE_AREA           = 0 0 432.989 111.247
+export CORE_AREA          = 2.052 2.16 430.974 109.08
+
+# Spare cells dont-touch, so that dead-logic removal keeps them
+export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/keep_spares.tcl
 
 # Pins and macros
 export FOOTPRINT_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
@@ -104,7 +109,8 @@ export PLACE_DENSITY      = 0.64
 # routability, and timing is repaired once the clock tree stands.
 export GPL_TIMING_DRIVEN  = 0
 
-# Chains are stitched on a first placement, before timing-driven placement
+# Spare clusters are fixed at their points (flow/place_spares.tcl), then
+# chains are stitched on a first placement, before timing-driven placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan/stitch_chains.tcl
 
 export SETUP_SLACK_MARGIN = 0

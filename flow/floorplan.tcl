@@ -2,8 +2,8 @@
 # floorplan.tcl - macro banks and pin placement of the strip
 # ============================================================================
 #
-# Sourced by the floorplan stage once the core outline is set from
-# CORE_UTILIZATION and CORE_ASPECT_RATIO. All objects are found by query.
+# Sourced by the floorplan stage once the outline is set from DIE_AREA and
+# CORE_AREA. All objects are found by query.
 
 proc microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]

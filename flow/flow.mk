@@ -50,10 +50,12 @@ $(flow_stamps)/constraints: flow-inputs
 	$(call flow_stamp,$(flow_constraints),Floorplan)
 
 $(flow_stamps)/floorplan: flow-inputs
-	$(call flow_stamp,$(flow_dir)/floorplan.tcl $(flow_dir)/pdn.tcl $(flow_dir)/scan/swap_flops.tcl,Placement)
+	$(call flow_stamp,$(flow_dir)/keep_spares.tcl $(flow_dir)/floorplan.tcl $(flow_dir)/pdn.tcl \
+	    $(flow_dir)/scan/swap_flops.tcl,Placement)
 
 $(flow_stamps)/place: flow-inputs
-	$(call flow_stamp,$(flow_dir)/scan/stitch_chains.tcl,Clock tree)
+	$(call flow_stamp,$(flow_dir)/place_spares.tcl $(flow_dir)/spare_grid.tcl \
+	    $(flow_dir)/scan/stitch_chains.tcl,Clock tree)
 
 $(flow_stamps)/cts: flow-inputs
 	$(call flow_stamp,$(flow_dir)/pre_cts.tcl $(flow_dir)/post_cts.tcl \
@@ -173,10 +175,11 @@ place-check: $(flow_results)/3_place.odb floorplan-check
 floorplan-check: $(flow_results)/3_place.odb
 	$(call flow_run,$(flow_root)/scripts/floorplan_check.tcl,floorplan_check)
 
-# The same check on the placed block with one macro turned on its side, and
-# with one synchronizer's scan path handed to a foreign register, must fail
+# The same check on the placed block with one macro turned on its side, with
+# one synchronizer's scan path handed to a foreign register, and with one
+# spare cluster moved and freed, must fail
 floorplan-check-demo: $(flow_results)/3_place.odb
-	@for demo in rotate synchronizer; do \
+	@for demo in rotate synchronizer spare; do \
 	    if FLOORPLAN_CHECK_DEMO=$$demo $(call flow_run,$(flow_root)/scripts/floorplan_check.tcl,floorplan_check_demo_$$demo); then \
 	        echo "floorplan check passed the $$demo demo"; exit 1; \
 	    else \

@@ -28,6 +28,8 @@ foreach inst [$block getInsts] {
         }
     }
 
+    # A spare flop is dont-touch until here (flow/keep_spares.tcl)
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $scan_master $name]
     foreach {pin net} $connections {

@@ -48,7 +48,8 @@ endef
 .PHONY: four-state four-state-demo scan-shift scan-shift-demo \
         clock-report clock-report-demo gray-table gray-table-demo \
         clock-slew clock-slew-demo utilization utilization-demo \
-        restart-table restart-table-demo long-window long-window-demo
+        restart-table restart-table-demo long-window long-window-demo \
+        spares spares-demo
 
 # ----------------------------------------------------------------------------
 # RTL
@@ -176,3 +177,19 @@ utilization-demo: $(CHECK_DB) $(CHECK_SYNTH_DB)
 	-$(call checks_run,utilization.tcl,utilization_demo,CHECK_DEMO=thin_core CHECK_SYNTH_DB=$(CHECK_SYNTH_DB))
 	$(call checks_demo_verdict,utilization_demo,FAIL  synthesized cells and macros fill,a thinner core)
 	$(call checks_demo_verdict,utilization_demo,FAIL  SLVT,cells made SLVT)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+spares: $(CHECK_DB)
+	@mkdir -p $(CHECK_OUT)
+	$(call checks_run,spare_cells.tcl,spares)
+
+# The same check with three clusters of one grid column in the centre
+# removed must miss the count and the reach. One cluster alone leaves every
+# cell within the reach, because the rows of the grid are 26.7 um apart.
+spares-demo: $(CHECK_DB)
+	@mkdir -p $(CHECK_OUT)
+	-$(call checks_run,spare_cells.tcl,spares_demo,CHECK_DEMO=remove)
+	$(call checks_demo_verdict,spares_demo,FAIL  45 spare clusters,three removed clusters)
+	$(call checks_demo_verdict,spares_demo,FAIL  every one of,three removed clusters)

@@ -36,7 +36,7 @@ signoff_spef     := CHECK_SPEF_SLOW=$(signoff_out)/parasitics/SS.spef \
 
 # Check name (the key of its row in signoff/pending), make target and the
 # variables that point it at the routed block
-signoff_checks := four_state long_window scan_shift gray_table restart_table clock_report clock_slew utilization handoff
+signoff_checks := four_state long_window scan_shift gray_table restart_table clock_report clock_slew utilization spares handoff
 
 signoff_target.four_state   := four-state
 signoff_target.long_window  := long-window
@@ -46,6 +46,7 @@ signoff_target.restart_table := restart-table
 signoff_target.clock_report := clock-report
 signoff_target.clock_slew   := clock-slew
 signoff_target.utilization  := utilization
+signoff_target.spares       := spares
 signoff_target.handoff      := handoff
 
 signoff_vars.four_state     := FOUR_STATE_WORK=$(signoff_own)/four_state
@@ -59,6 +60,7 @@ signoff_vars.clock_report   := CHECK_DB=$(signoff_layout) $(signoff_spef)
 signoff_vars.clock_slew     := CHECK_DB=$(signoff_layout) $(signoff_spef)
 signoff_vars.utilization    := CHECK_DB=$(signoff_results)/6_final.odb \
                                CHECK_SYNTH_DB=$(signoff_results)/1_synth.odb
+signoff_vars.spares         := CHECK_DB=$(signoff_results)/6_final.odb
 signoff_vars.handoff        := HANDOFF_DB=$(signoff_results)/6_final.odb \
                                HANDOFF_GDS=$(signoff_results)/6_final.gds \
                                HANDOFF_SIGNOFF=$(signoff_out)

@@ -12,7 +12,7 @@ PLACED  := $(BUILD)/flow/results/asap7/ashtabula/base/3_place.odb
 # Checks of the function that CI runs at every landing
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: help test bench early cases model-check signoff views routed-picture
+.PHONY: help test bench early cases model-check signoff views routed-picture placed-picture
 
 help:
 	@echo "make test       CI: model self-check, bench, flow through global placement, early sign-off"
@@ -62,3 +62,10 @@ PYTHON_EXE ?= python3
 
 routed-picture: $(BUILD)/flow/results/asap7/ashtabula/base/6_final.odb
 	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/flow/results/asap7/ashtabula/base/6_final.gds doc/pictures/routed.png 1800
+
+# Units and spare clusters of the placed block
+placed-picture: $(PLACED)
+	@mkdir -p $(BUILD)/checks
+	PICTURE_DB=$(PLACED) PICTURE_BOXES=$(BUILD)/checks/placed_boxes.txt \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/checks/placed_boxes.txt doc/pictures/placed.png

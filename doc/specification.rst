@@ -814,8 +814,9 @@ The outline follows from the synthesized cell area and the 11,597 um2 of
 macros at the required starting utilization of 54%, with a 4:1 aspect ratio.
 The macro area is eight 256x128 macros of 16.72 by 84 um (11,236 um2) and one
 128x64 macro of 16.72 by 21.6 um (361 um2). The sizes are given in the
-following table. The flow derives the built outline from the synthesized
-netlist, and its core is snapped to the placement rows.
+following table. The built outline was derived from the synthesized netlist
+of the RTL freeze, with its core snapped to the placement rows, and the flow
+now takes it as given (die 432.989 by 111.247 um, core 428.922 by 106.920 um).
 
 ==========================  ===========  ===========  =============  ==================
 Case                        Cells        Cell area    Core area      Core outline
@@ -973,6 +974,95 @@ M9 straps no denser than a 50 um bump pitch. Each SRAM wrapper gates its
 macro's clock with an ICGx1 enabled only in a cycle that reads or writes,
 because a macro clocked every core cycle would add about 3 mW of clock energy.
 Signals route on M2 to M7, and only supplies run on M8 and M9.
+
+11.5 Spare cells
+----------------
+
+The block carries 48 clusters of spare cells, so that a late change of
+function can be made in metal only. Each cluster is one instance of
+``spare_cells`` (``g_spare[k].spares``, k = 0 to 47), and its kit is given in
+the following table. Every input of a spare is tied low through one of the
+cluster's four tie cells and every output is left open. The logic cells are
+RVT, so that no spare counts against the SLVT share and a fix can take a cell
+of the middle threshold. The flops are SDFHx1 LVT after the scan swap, like
+every other register of the block. They are clocked from a leaf of the core
+tree and stitched into the scan chains, so that a fix that takes one needs no
+new clock or scan connection.
+
+=====================  ===========  ============================================================
+Cell                   Per cluster  Use in a fix
+=====================  ===========  ============================================================
+INVx2                  4            inverting a signal, or a select for a multiplexer
+BUFx2                  3            delay or drive on a net that a fix lengthens
+BUFx4                  1            drive on a long net
+NAND2x1, NOR2x1        4 each       any function of two inputs, with the inverters
+AOI21x1, OAI21x1       2 each       an and-or or or-and term in one level
+XOR2x1                 2            a compare, parity or Gray-code bit
+AO22x1                 2            a two-input multiplexer, which the library lacks
+SDFHx1                 4            a register on the core clock (D tied low)
+TIELOx1                4            the tied inputs, one tie for each group of kinds
+=====================  ===========  ============================================================
+
+The 48 clusters hold 1,536 cells of 190.4 um2, which is 1.64% of the 93,631
+standard cells of the placed block (taps left out) and 0.42% of the core. The
+clusters are placed by the following rule.
+
+1. One point stands at the centre of each of 12 by 4 equal tiles of the core
+   (35.74 by 26.73 um), 48 points.
+2. A point on a 256x128 macro is dropped (12 points), because the pin-edge
+   channels of the banks get clusters of their own.
+3. Each of the four pin-edge channels gets three points on its centre line, at
+   1/6, 1/2 and 5/6 of the macro height (12 points).
+4. The point on the 128x64 macro is kept, and its cluster goes to the nearest
+   free place beside the macro (5.7 um west of its point).
+5. Each cluster is packed into the free block nearest its point, 4 rows of 75
+   sites (4.05 by 1.08 um), or 5 rows of 60 sites (3.24 by 1.35 um) in a
+   channel, in the rows' orientation and clear of taps and keep-outs.
+
+That gives 36 clusters on the grid and 12 in the channels, 48 in all. Every
+standard cell must lie within 30 um of a cluster centre. A cell lies at most
+22.3 um from the centre of its tile, and the cells of a dropped tile stand in
+its channel, within 14 um of a channel cluster, or in the north band above it,
+which keeps its grid point. The clusters of each region are given in the
+following table, with the largest distance from a placed cell of that region
+to its nearest cluster centre on the placed block.
+
+=================  ========  =====  ====================  ==========
+Region             Clusters  Cells  Clusters k            Distance
+=================  ========  =====  ====================  ==========
+West end           8         256    0 to 7                23.44 um
+Bank A channels    6         192    9 to 11, 13 to 15     14.18 um
+Bank A north band  2         64     8, 12                 21.78 um
+Centre             16        512    16 to 31              22.77 um
+Bank B channels    6         192    32 to 34, 36 to 38    14.19 um
+Bank B north band  2         64     35, 39                21.91 um
+East end           8         256    40 to 47              22.47 um
+=================  ========  =====  ====================  ==========
+
+The clusters are placed by ``flow/place_spares.tcl`` before the first global
+placement and fixed, so that every later placement, legalization and the tree
+builder leave them where they are. The logic and tie cells and the tie nets
+are dont-touch, which keeps every repair step from sizing, buffering,
+splitting or removing them. The floorplan stage's dead-logic removal would take
+every spare logic cell and flop, so all spare cells are dont-touch from the
+start of that stage. The flops are fixed but not dont-touch, because the tree
+builder connects their clock pins, and the chain stitching, its reorder by
+leaf and hold repair connect their scan pins. ``make spares`` lists the spares
+by kind and region on a placed or final database and checks the rule, the
+distance, the ties, the open outputs, the attributes, and each flop's clock
+leaf and chain.
+
+The spare cells came after the outline was frozen, and they fill 0.4% more of
+it (54.6% at the floorplan against 54.2%). The flow therefore takes the die
+and core of section 11.1 as given, instead of deriving them from the
+synthesized area.
+
+The placed block is shown in the following picture, drawn by
+``make placed-picture`` from the placed database, with the units in colour and
+each spare cluster in pink with a dark outline.
+
+.. image:: pictures/placed.png
+   :width: 100%
 
 
 12. Test and scan

@@ -21,7 +21,9 @@ COLOURS = {
     "reports":         (240, 240, 240),
     "registers":       (150, 80, 200),
     "apb":             (150, 80, 200),
+    "spares":          (255, 105, 180),
 }
+OUTLINE = (0, 0, 0)
 OTHER = (120, 120, 160)
 WIDTH = 2000
 
@@ -33,9 +35,10 @@ def main(boxes_path, png_path):
     height = int((core[3] - core[1]) * scale) + 1
     image = np.zeros((height, WIDTH, 3), dtype=np.uint8)
 
-    # Macros first, so that cells in their halo stay visible
+    # Macros first, so that cells in their halo stay visible, and spare
+    # clusters last, each with a dark outline
     entries = [line.split() for line in lines[1:] if line]
-    entries.sort(key=lambda entry: entry[0] != "macro")
+    entries.sort(key=lambda entry: {"macro": 0, "spares": 2}.get(entry[0], 1))
     for entry in entries:
         unit = re.sub(r"\[\d+\].*", "", entry[0])
         colour = COLOURS.get(unit, OTHER)
@@ -44,6 +47,8 @@ def main(boxes_path, png_path):
         right = max(left + 1, int((x1 - core[0]) * scale))
         top = height - int((y1 - core[1]) * scale)
         bottom = max(top + 1, height - int((y0 - core[1]) * scale))
+        if unit == "spares":
+            image[max(top - 2, 0):bottom + 2, max(left - 2, 0):right + 2] = OUTLINE
         image[max(top, 0):bottom, max(left, 0):right] = colour
 
     write_png(image, png_path)

@@ -983,9 +983,8 @@ function can be made in metal only. Each cluster is one instance of
 ``spare_cells`` (``g_spare[k].spares``, k = 0 to 47), and its kit is given in
 the following table. Every input of a spare is tied low through one of the
 cluster's four tie cells and every output is left open. The logic cells are
-RVT, so that no spare counts against the SLVT share and a fix can take a cell
-of the middle threshold. The flops are SDFHx1 LVT after the scan swap, like
-every other register of the block. They are clocked from a leaf of the core
+RVT, so that no spare counts against the SLVT share. The flops are SDFHx1 LVT
+after the scan swap, like every other register of the block. They are clocked from a leaf of the core
 tree and stitched into the scan chains, so that a fix that takes one needs no
 new clock or scan connection.
 
@@ -1021,9 +1020,9 @@ clusters are placed by the following rule.
 
 That gives 36 clusters on the grid and 12 in the channels, 48 in all. Every
 standard cell must lie within 30 um of a cluster centre. A cell lies at most
-22.3 um from the centre of its tile, and the cells of a dropped tile stand in
-its channel, within 14 um of a channel cluster, or in the north band above it,
-which keeps its grid point. The clusters of each region are given in the
+22.3 um from the centre of its tile. Beside a bank the cells stand in the
+channels, within 14 um of a channel cluster, or in the north band, whose tiles
+keep their points. The clusters of each region are given in the
 following table, with the largest distance from a placed cell of that region
 to its nearest cluster centre on the placed block.
 
@@ -1048,9 +1047,10 @@ every spare logic cell and flop, so all spare cells are dont-touch from the
 start of that stage. The flops are fixed but not dont-touch, because the tree
 builder connects their clock pins, and the chain stitching, its reorder by
 leaf and hold repair connect their scan pins. ``make spares`` lists the spares
-by kind and region on a placed or final database and checks the rule, the
+by kind and region on a placed or final database and checks their count, the
 distance, the ties, the open outputs, the attributes, and each flop's clock
-leaf and chain.
+leaf and chain. The placement check of ``make test`` holds every cluster to its
+point of the rule.
 
 The spare cells came after the outline was frozen, and they fill 0.4% more of
 it (54.6% at the floorplan against 54.2%). The flow therefore takes the die

@@ -982,11 +982,12 @@ The block carries 48 clusters of spare cells, so that a late change of
 function can be made in metal only. Each cluster is one instance of
 ``spare_cells`` (``g_spare[k].spares``, k = 0 to 47), and its kit is given in
 the following table. Every input of a spare is tied low through one of the
-cluster's four tie cells and every output is left open. The logic cells are
-RVT, so that no spare counts against the SLVT share. The flops are SDFHx1 LVT
-after the scan swap, like every other register of the block. They are clocked from a leaf of the core
-tree and stitched into the scan chains, so that a fix that takes one needs no
-new clock or scan connection.
+cluster's four tie cells and every output is left open. Every spare is RVT,
+so that none counts against the SLVT share and the kit's RVT Verilog models
+cover the cluster in the project's own simulations. The flops are SDFHx1 after
+the scan swap, like every other register of the block. They are clocked from a
+leaf of the core tree and stitched into the scan chains, so that a fix that
+takes one needs no new clock or scan connection.
 
 =====================  ===========  ============================================================
 Cell                   Per cluster  Use in a fix

@@ -38,7 +38,7 @@ set cluster_kit {
     OAI21x1_ASAP7_75t_R  2
     XOR2x1_ASAP7_75t_R   2
     AO22x1_ASAP7_75t_R   2
-    SDFHx1_ASAP7_75t_L   4
+    SDFHx1_ASAP7_75t_R   4
 }
 
 set failures 0

@@ -23,6 +23,13 @@ create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
 set_clock_uncertainty -setup 300 [get_clocks apb_clk]
 set_clock_uncertainty -hold  10  [get_clocks apb_clk]
 
+# Clock-path transition
+# 80 ps is under a tenth of the core period and is the last point of the
+# kit's slew tables before their step to 160 ps. It is also about what
+# sign-off's 60 ps at the typical corner becomes at the slow one, where the
+# tree's buffers switch 1.46 times slower. One tree serves both modes.
+set_max_transition -clock_path 80 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------

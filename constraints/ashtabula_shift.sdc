@@ -14,6 +14,10 @@ create_clock -name scan_clk -period $test_period \
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 
+# Clock-path transition
+# The functional mode's limit, since the same tree carries the test clock
+set_max_transition -clock_path 80 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Case analysis
 # ----------------------------------------------------------------------------

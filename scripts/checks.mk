@@ -97,20 +97,37 @@ clock-report-demo: $(CHECK_DB)
 	$(call checks_demo_verdict,clock_report_demo,FAIL  core_clk mean arrival,a tree of x2 buffers)
 	$(call checks_demo_verdict,clock_report_demo,FAIL  lane0_clk mean arrival,a tree of x2 buffers)
 
-# Clock tree slew in each mode. Both modes run, and either miss fails.
+# Clock tree slew in each mode, against the limit that the mode's SDC sets.
+# Both modes run, and either miss fails.
 clock-slew: $(CHECK_DB)
 	@mkdir -p $(CHECK_OUT)
 	@status=0; \
-	$(call checks_run,clock_slew.tcl,clock_slew_func,CHECK_SDC=$(checks_root)/constraints/ashtabula_func.sdc) || status=1; \
-	$(call checks_run,clock_slew.tcl,clock_slew_shift,CHECK_SDC=$(checks_root)/constraints/ashtabula_shift.sdc) || status=1; \
+	$(call checks_run,clock_slew.tcl,clock_slew_func,CHECK_SDC=$(checks_root)/constraints/ashtabula_func.sdc \
+	    CLOCK_SLEW_FILE=$(CHECK_OUT)/clock_slew_func.txt) || status=1; \
+	$(call checks_run,clock_slew.tcl,clock_slew_shift,CHECK_SDC=$(checks_root)/constraints/ashtabula_shift.sdc \
+	    CLOCK_SLEW_FILE=$(CHECK_OUT)/clock_slew_shift.txt) || status=1; \
 	exit $$status
 
-# A 20 ps limit on every clock path, added to the functional SDC, must fail
+# A copy of the functional SDC with its clock-path limit cut to 20 ps, below
+# the worst register clock pin, must fail, and so must a copy without it
+clock_slew_demo_folder = $(CHECK_OUT)/clock_slew_demo
+clock_slew_limit_line  = ^set_max_transition -clock_path [0-9.]* \[all_clocks\]$$
+
 clock-slew-demo: $(CHECK_DB)
-	@mkdir -p $(CHECK_OUT)
-	-$(call checks_run,clock_slew.tcl,clock_slew_demo,CHECK_DEMO=tight_limit \
-	    CHECK_SDC=$(checks_root)/constraints/ashtabula_func.sdc)
-	$(call checks_demo_verdict,clock_slew_demo,FAIL  every clock tree pin within the,a 20 ps clock slew limit)
+	@mkdir -p $(clock_slew_demo_folder)/tight $(clock_slew_demo_folder)/none
+	@grep -q -E '$(clock_slew_limit_line)' $(checks_root)/constraints/ashtabula_func.sdc || \
+	    { echo "clock-slew-demo: ashtabula_func.sdc has no clock-path limit to change"; exit 1; }
+	sed -E 's/$(clock_slew_limit_line)/set_max_transition -clock_path 20 [all_clocks]/' \
+	    $(checks_root)/constraints/ashtabula_func.sdc > $(clock_slew_demo_folder)/tight/ashtabula_func.sdc
+	sed -E '/$(clock_slew_limit_line)/d' \
+	    $(checks_root)/constraints/ashtabula_func.sdc > $(clock_slew_demo_folder)/none/ashtabula_func.sdc
+	-$(call checks_run,clock_slew.tcl,clock_slew_demo,CHECK_SDC=$(clock_slew_demo_folder)/tight/ashtabula_func.sdc \
+	    CLOCK_SLEW_FILE=$(clock_slew_demo_folder)/tight/clock_slew_func.txt)
+	$(call checks_demo_verdict,clock_slew_demo,  clock core_clk 20 ps,a 20 ps limit in the SDC copy)
+	$(call checks_demo_verdict,clock_slew_demo,FAIL  every clock tree pin within the,a 20 ps limit in the SDC copy)
+	-$(call checks_run,clock_slew.tcl,clock_slew_demo_none,CHECK_SDC=$(clock_slew_demo_folder)/none/ashtabula_func.sdc \
+	    CLOCK_SLEW_FILE=$(clock_slew_demo_folder)/none/clock_slew_func.txt)
+	$(call checks_demo_verdict,clock_slew_demo_none,FAIL  $(clock_slew_demo_folder)/none/ashtabula_func.sdc sets a transition limit,an SDC copy without the limit)
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -3,21 +3,10 @@
 # ============================================================================
 #
 # openroad -no_init -exit scripts/clock_slew.tcl, with the environment of
-# load_corners.tcl. CHECK_SDC gives the mode. Exits 1 where a pin is over the
-# SDC's transition limit on clock paths, or where a pin has no slew. Without
-# such a limit the figures are reported and nothing is judged against them.
-# CHECK_DEMO=tight_limit adds a 20 ps limit on every clock, which must fail.
-
-# ----------------------------------------------------------------------------
-# Demonstration
-# ----------------------------------------------------------------------------
-proc demo_spoil {kind} {
-    if {$kind ne "tight_limit"} {
-        check_error "unknown demonstration $kind"
-    }
-    set_max_transition -clock_path 20 [all_clocks]
-    puts "demonstration: set_max_transition -clock_path 20 \[all_clocks\] added"
-}
+# load_corners.tcl. CHECK_SDC gives the mode, and its set_max_transition
+# gives the limit. Exits 1 where a pin is over that limit, where a pin has no
+# slew or no limit, or where the SDC sets no transition limit on clock paths.
+# CLOCK_SLEW_FILE receives the slew of every pin at both corners.
 
 source [file join [file dirname [info script]] load_corners.tcl]
 
@@ -35,24 +24,56 @@ proc judge {condition message} {
 }
 
 # ----------------------------------------------------------------------------
+# Kinds of pin
+# ----------------------------------------------------------------------------
+set kinds {
+    port            "clock port"
+    buffer_input    "buffer or inverter input"
+    buffer_output   "buffer or inverter output"
+    gate_input      "clock gate input"
+    gate_output     "clock gate output"
+    register        "register clock pin"
+    macro           "macro clock pin"
+    other_input     "other cell input"
+    other_output    "other cell output"
+}
+
+proc iterm_kind {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set side [expr {[$iterm getIoType] eq "OUTPUT" ? "output" : "input"}]
+    if {[$master isBlock]} {
+        return macro
+    }
+    if {[string match ICG* [$master getName]]} {
+        return gate_$side
+    }
+    if {[$master isSequential]} {
+        return register
+    }
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        return buffer_$side
+    }
+    return other_$side
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree pins
 # ----------------------------------------------------------------------------
 # Every pin on a net that carries a clock: ports, buffers, inverters, clock
 # gates on both sides, register and SRAM clock pins
 set tree_pins {}
+set pin_kinds {}
 set missing {}
 foreach net [sta::find_all_clk_nets] {
-    set names {}
     foreach iterm [$net getITerms] {
-        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach name $names {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         set pin [get_pins -quiet $name]
         if {[llength $pin] != 1} {
             lappend missing $name
             continue
         }
         dict set tree_pins [get_full_name $pin] $pin
+        dict set pin_kinds [get_full_name $pin] [iterm_kind $iterm]
     }
     foreach bterm [$net getBTerms] {
         set port [get_ports -quiet [$bterm getName]]
@@ -61,6 +82,7 @@ foreach net [sta::find_all_clk_nets] {
             continue
         }
         dict set tree_pins [$bterm getName] [sta::get_port_pin_error "pin" $port]
+        dict set pin_kinds [$bterm getName] port
     }
 }
 if {[llength $missing] > 0} {
@@ -140,6 +162,28 @@ proc pin_slew {pin scenes} {
     return $worst
 }
 
+# {name {kind limit slow fast}}
+set rows {}
+set unlimited {}
+foreach {name pin} $tree_pins {
+    set limit [expr {$limited ? [pin_limit $name $pin] : ""}]
+    if {$limited && $limit eq ""} {
+        lappend unlimited $name
+    }
+    dict set rows $name [list [dict get $pin_kinds $name] $limit]
+}
+foreach corner {slow fast} {
+    array unset keys
+    array set keys [list -scenes $corner]
+    set scenes [sta::parse_scenes_or_all keys]
+    foreach {name pin} $tree_pins {
+        dict lappend rows $name [pin_slew $pin $scenes]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
 puts ""
 puts "Slew at [dict size $tree_pins] clock tree pins in $mode, in ps. Parasitics: $parasitics."
 if {$limited} {
@@ -148,53 +192,92 @@ if {$limited} {
         puts "  [lindex $entry 0] [lindex $entry 1] [lindex $entry 2] ps"
     }
 } else {
-    puts "$constraints sets no transition limit on clock paths, so the"
-    puts "figures below have no bar. Sign-off holds clock pins to its own limit at"
-    puts "the typical corner."
+    puts "$constraints sets no transition limit on clock paths."
 }
-puts ""
-puts [format "%-6s %-6s %7s %8s  %s" mode corner pins worst pin]
-puts [string repeat - 76]
 
 set over {}
 set unmeasured {}
-foreach corner {slow fast} {
-    array unset keys
-    array set keys [list -scenes $corner]
-    set scenes [sta::parse_scenes_or_all keys]
-    set worst 0.0
-    set worst_name ""
-    foreach {name pin} $tree_pins {
-        set slew [pin_slew $pin $scenes]
+set worst {}
+set count {}
+dict for {name row} $rows {
+    lassign $row kind limit
+    foreach corner {slow fast} slew [lrange $row 2 3] {
         if {$slew eq ""} {
             lappend unmeasured "$name ($corner)"
             continue
         }
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_name $name
-        }
-        if {$limited} {
-            set limit [pin_limit $name $pin]
-            if {$limit ne "" && $slew > $limit} {
-                lappend over [format "%s %.1f ps at %s, limit %s" $name $slew $corner $limit]
+        foreach key [list $corner [list $corner $kind]] {
+            if {![dict exists $worst $key] || $slew > [lindex [dict get $worst $key] 0]} {
+                dict set worst $key [list $slew $name]
             }
         }
+        dict incr count [list $corner $kind]
+        if {$limit ne "" && $slew > $limit} {
+            lappend over [list $slew $name $corner $limit]
+        }
     }
-    puts [format "%-6s %-6s %7d %8.1f  %s" $mode $corner [dict size $tree_pins] $worst $worst_name]
 }
+set over [lsort -real -decreasing -index 0 $over]
+
+puts ""
+puts [format "%-6s %-6s %7s %8s %6s %5s  %s" mode corner pins worst limit over pin]
+puts [string repeat - 76]
+set limit_text [expr {$limited ? [tcl::mathfunc::min {*}[lmap entry $clock_transition_limits {lindex $entry 2}]] : "none"}]
+foreach corner {slow fast} {
+    set corner_over [llength [lsearch -all -index 2 $over $corner]]
+    lassign [expr {[dict exists $worst $corner] ? [dict get $worst $corner] : {0.0 -}}] slew name
+    puts [format "%-6s %-6s %7d %8.1f %6s %5d  %s" $mode $corner [dict size $tree_pins] $slew $limit_text $corner_over $name]
+}
+
+puts ""
+puts "Worst slew by kind of pin:"
+puts [format "  %-26s %-6s %6s %8s  %s" kind corner pins worst pin]
+foreach {kind title} $kinds {
+    foreach corner {slow fast} {
+        set key [list $corner $kind]
+        if {![dict exists $worst $key]} continue
+        lassign [dict get $worst $key] slew name
+        puts [format "  %-26s %-6s %6d %8.1f  %s" $title $corner [dict get $count $key] $slew $name]
+    }
+}
+
+if {[llength $over] > 0} {
+    puts ""
+    puts "Pins over the limit, worst first ([llength $over], the first 20):"
+    foreach entry [lrange $over 0 19] {
+        lassign $entry slew name corner limit
+        puts [format "  %-60s %-5s %7.1f  limit %s" $name $corner $slew $limit]
+    }
+}
+
+set table_file [check_env CLOCK_SLEW_FILE [file join [file dirname $check_work] clock_slew_$mode.txt]]
+file mkdir [file dirname $table_file]
+set handle [open $table_file w]
+puts $handle "# Slew at every clock tree pin in $mode, in ps, from scripts/clock_slew.tcl"
+puts $handle "# Parasitics: $parasitics"
+puts $handle [format "# %-58s %-14s %6s %7s %7s" pin kind limit slow fast]
+dict for {name row} [lsort -stride 2 $rows] {
+    lassign $row kind limit slow fast
+    puts $handle [format "%-60s %-14s %6s %7s %7s" $name $kind \
+        [expr {$limit eq "" ? "-" : $limit}] [expr {$slow eq "" ? "-" : $slow}] [expr {$fast eq "" ? "-" : $fast}]]
+}
+close $handle
+puts ""
+puts "Every pin in $table_file"
 puts ""
 
 # ----------------------------------------------------------------------------
 # Judgement
 # ----------------------------------------------------------------------------
+judge $limited "$constraints sets a transition limit on clock paths"
 judge [expr {[llength $unmeasured] == 0}] \
     "every clock tree pin has a slew at both corners[expr {[llength $unmeasured] ? ", not [llength $unmeasured]: [lrange $unmeasured 0 4]" : ""}]"
 if {$limited} {
+    judge [expr {[llength $unlimited] == 0}] \
+        "every clock tree pin has a limit[expr {[llength $unlimited] ? ", not [llength $unlimited]: [lrange $unlimited 0 4]" : ""}]"
+    set first [lmap entry [lrange $over 0 4] {format "%s %.1f ps at %s" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]}]
     judge [expr {[llength $over] == 0}] \
-        "every clock tree pin within the SDC's limit[expr {[llength $over] ? ", not [llength $over]: [lrange $over 0 4]" : ""}]"
-} else {
-    puts "info  no transition limit on clock paths in $mode, figures only"
+        "every clock tree pin within the SDC's limit[expr {[llength $over] ? ", not [llength $over]: $first" : ""}]"
 }
 
 puts ""

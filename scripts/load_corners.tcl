@@ -7,7 +7,7 @@
 #   CHECK_DB            routed or clock-tree database (required)
 #   CHECK_SDC           constraints (default constraints/ashtabula_func.sdc)
 #   CHECK_SPEF_SLOW     SPEF of each corner; both empty: parasitics estimated
-#   CHECK_SPEF_FAST     from placement with the kit's wire RC
+#   CHECK_SPEF_FAST     from placement with the kit's wire RC, clocks on M5
 #   CHECK_REQUIRE_SPEF  1: fail without a SPEF of each corner
 #   CHECK_WORK          folder for the mended Liberty copies
 #   CHECK_DEMO          set by a -demo target: the script spoils its input
@@ -152,8 +152,11 @@ if {$spef_slow eq "" && $spef_fast eq ""} {
         check_error "no SPEF given, and this run needs extracted parasitics"
     }
     source $flow_home/platforms/asap7/setRC.tcl
+
+    # Clock wires on M5, as the tree stage estimates them
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement, clock wires on M5"
 } else {
     foreach {corner file} [list slow $spef_slow fast $spef_fast] {
         if {$file eq "" || ![file exists $file]} {

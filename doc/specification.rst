@@ -925,11 +925,28 @@ Lane skew                  80 ps per lane tree
 APB tree                   inside the west end
 Setup uncertainty          27 ps core, 1 ns lane, 300 ps APB
 Hold uncertainty           10 ps
+Clock-path transition      80 ps at every pin of every tree, both modes       under a tenth of the period, in the
+                                                                              kit's tables below their 160 ps step
 =========================  =================================================  ==========================================
 
 Each lane tree stays inside its receiver. The SRAM clock gates are joined to
 the register tree after clock tree synthesis. Flops and clock buffers take LVT
 first, so that SLVT, held to 32% of all cells, is spent on data paths.
+
+The transition limit is 80 ps at every corner, about what sign-off's 60 ps at
+the typical corner for register clock pins becomes at the slow one, where the
+clock buffers switch 1.46 times slower. The tree stage aims 20% below it on
+the placement estimate, which leaves 16 ps for the step to extracted wires
+(7 to 11 ps on the worst pin of release 1.0). The tree builder leaves each
+buffer of its last branch level at its branch point, so on release 1.0 the
+far leaf buffers of some branches sat 30 to 45 um of M5 wire away and read
+up to 112 ps. After the tree is built, each buffer-driven tree net over the
+aim has its driver moved to the centre of its loads, unless that puts the
+driver's own input net over, and the BUFx16f leaf buffers of a net still
+over take the x12 size. The clock gates of the SRAMs take the ICGx8DC cell,
+since a macro clock pin loads its gate with 25 fF. The root padding buffers
+stand halfway along the wire from the port, so that no port drives the whole
+distance to its tree.
 
 Leaves that the tree builder spreads over more than 30 um are split after the
 tree stage into groups of at most 20 um, each behind a BUFx12 at its centre.

@@ -58,6 +58,7 @@ $(flow_stamps)/place: flow-inputs
 $(flow_stamps)/cts: flow-inputs
 	$(call flow_stamp,$(flow_dir)/pre_cts.tcl $(flow_dir)/post_cts.tcl \
 	    $(flow_dir)/join_sram_clocks.tcl $(flow_dir)/split_long_leaves.tcl \
+	    $(flow_dir)/repair_clock_slew.tcl \
 	    $(flow_dir)/scan/order_by_leaf.tcl \
 	    $(flow_dir)/balance_gated_branches.tcl $(flow_dir)/shift_hold.tcl \
 	    $(flow_root)/constraints/ashtabula_shift.sdc,Routing)

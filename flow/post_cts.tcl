@@ -17,6 +17,9 @@ set block [ord::get_db_block]
 # Local buffers where a leaf buffer sits far from its registers
 source $::env(PROJECT_ROOT)/flow/split_long_leaves.tcl
 
+# Driver copies where a tree net is over the slew target
+source $::env(PROJECT_ROOT)/flow/repair_clock_slew.tcl
+
 # Hooks are sourced inside a procedure, so the procedures below read these
 # as globals.
 #
@@ -56,11 +59,18 @@ proc slow_arrival {clock pin_name} {
     return [expr {[dict get $arrival $clock slow] * 1e12}]
 }
 
-# One buffer right behind the clock port, placed beside the loads it takes
+# One buffer right behind the clock port, placed halfway between the port
+# and the loads it takes. Beside the loads, every padding buffer sat at the
+# tree's root and left the port's own driver 90 to 130 um of wire, which read
+# up to 150 ps of slew at the slow corner.
 proc insert_root_buffer {clock index} {
     set block [ord::get_db_block]
-    set net [[$block findBTerm $clock] getNet]
-    lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
+    set bterm [$block findBTerm $clock]
+    set net [$bterm getNet]
+    lassign [[[lindex [$net getITerms] 0] getInst] getLocation] load_x load_y
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    set x [expr {($load_x + $port_x) / 2}]
+    set y [expr {($load_y + $port_y) / 2}]
     set micron [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $::padding_cell -net [get_nets [$net getName]] \
         -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \

@@ -29,6 +29,10 @@ puts "Clock gates resized to ICGx4_ASAP7_75t_L: $resized"
 # latency balancing delayed the empty gates even more. So the gate's clock
 # pin is taken off here, and post_cts.tcl joins it to the nearest leaf net of
 # the register tree.
+#
+# A macro clock pin loads its gate with 25 fF, on which the x4 gate's output
+# read 84 ps of slew at the slow corner, so the SRAM gates take the x8 cell.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set ::sram_clock_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -43,5 +47,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     set gate_clock [$gate findITerm CLK]
     dict set ::sram_clock_gates [$gate getName] [[$gate_clock getNet] getName]
     $gate_clock disconnect
+    $gate swapMaster $sram_gate_master
 }
-puts "Took [dict size $::sram_clock_gates] SRAM clock gates off the tree"
+puts "Took [dict size $::sram_clock_gates] SRAM clock gates off the tree, resized to ICGx8DC_ASAP7_75t_L"

@@ -28,11 +28,14 @@ export ADDITIONAL_LEFS   = $(SRAM_LEF_DIR)/fakeram_256x128.lef \
 export ADDITIONAL_LIBS   = $(SRAM_LIB_DIR)/fakeram_256x128.lib \
                            $(SRAM_LIB_DIR)/fakeram7_128x64.lib
 
-# The macros have a typical view only, so both corners read it
+# The macros have a typical view only, so every corner reads it. The hold
+# sessions time the typical corner as well (flow.mk gives them CORNERS =
+# slow typical fast), since sign-off judges hold there too.
 export CORNER            = WC
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export SDC_FILE          = $(PROJECT_ROOT)/constraints/ashtabula_func.sdc
 export ASHTABULA_SDC     = $(SDC_FILE)
@@ -135,6 +138,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 5
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 
+# The frame inputs' minimum input delay is lowered by this in the repair
+# after the tree (ps). On run 8 the placement estimate put the mean core
+# arrival 35 ps above the extracted figure, and these inputs missed hold by
+# up to 16 ps.
+export HOLD_INPUT_MARGIN      = 30
+
 # Hold in scan shift is repaired in a session of its own after the tree
 # stage (flow/shift_hold.tcl). With the chains ordered by leaf, 6,153 hops
 # had 10 to 15 ps of hold slack on the placement estimate, so the margin of
@@ -172,17 +181,7 @@ export ROUTE_MAX_WIRE_LENGTH   = 60
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 
-# Hold ECO on the routed block (flow/eco/eco_hold.tcl, with FLOW_ECO=1, the default):
-# endpoints under the margin in sign-off's slacks get delay buffers
-export ECO_HOLD_SLACK_MARGIN = 3
-export ECO_DELAY_CELL        = BUFx2_ASAP7_75t_R
-# Every wire is routed again from the guides (all), or the touched nets only
-# (touched); and detailed routing runs again after a DRT-1231 stop, at most
-# this often
-export ECO_ROUTE_SCOPE       = all
-export ECO_ROUTE_ATTEMPTS    = 4
-
-# Clock window ECO (flow/eco/eco_clock.tcl), ahead of the hold ECO: tree
+# Clock window ECO (flow/eco/eco_clock.tcl), ahead of the hold swaps: tree
 # cells swapped between threshold variants until each balanced tree's sinks
 # lie within the target at the slow corner (the specification's 80 ps, less
 # 6 ps for the step from the flow's extraction to sign-off's), keeping a
@@ -192,9 +191,10 @@ export ECO_CLOCK_WINDOW        = 74
 export ECO_CLOCK_SETUP_RESERVE = 10
 export ECO_CLOCK_ROUNDS        = 6
 
-# Last hold misses after the hold ECO (flow/eco/eco_hold_swap.tcl): the cell
-# that launches each path under the margin in sign-off's slacks goes one
-# threshold step slower where its paths keep the setup reserve (ps)
+# Last hold misses (flow/eco/eco_hold_swap.tcl, shift then func): cells of
+# each path under the margin in sign-off's slacks take a slower master of
+# the same footprint, the launching cell first, where the functional paths
+# through them keep the setup reserve (ps). A miss left under zero stops make.
 export ECO_SWAP_MARGIN         = 2
 export ECO_SWAP_SETUP_RESERVE  = 10
 

@@ -60,15 +60,17 @@ $(flow_stamps)/cts: flow-inputs
 	    $(flow_dir)/join_sram_clocks.tcl $(flow_dir)/split_long_leaves.tcl \
 	    $(flow_dir)/scan/order_by_leaf.tcl \
 	    $(flow_dir)/balance_gated_branches.tcl $(flow_dir)/shift_hold.tcl \
+	    $(flow_dir)/hold_reference.tcl $(flow_dir)/hold_liberty.tcl \
 	    $(flow_root)/constraints/ashtabula_shift.sdc,Routing)
 
 $(flow_stamps)/route: flow-inputs
 	$(call flow_stamp,$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(flow_dir)/pre_global_route.tcl \
-	    $(flow_dir)/shift_hold.tcl $(flow_root)/constraints/ashtabula_shift.sdc,Final)
+	    $(flow_dir)/shift_hold.tcl $(flow_dir)/hold_reference.tcl $(flow_dir)/hold_liberty.tcl \
+	    $(flow_root)/constraints/ashtabula_shift.sdc,Final)
 
 $(flow_stamps)/final: flow-inputs
 	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl $(flow_dir)/eco/eco_clock.tcl \
-	    $(flow_dir)/eco/eco_hold.tcl $(flow_dir)/eco/eco_hold_swap.tcl,)
+	    $(flow_dir)/eco/eco_hold_swap.tcl $(flow_dir)/hold_liberty.tcl,)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -95,38 +97,38 @@ $(flow_results)/2_floorplan.odb: $(flow_results)/1_synth.odb $(flow_stamps)/floo
 $(flow_results)/3_place.odb: $(flow_results)/2_floorplan.odb $(flow_stamps)/place
 	$(flow_orfs) do-place
 
-# The tree stage, then hold repair in shift on its database
+# The tree stage, then hold repair in shift on its database. Both repair
+# hold, so they time the typical corner too.
 $(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(flow_stamps)/cts
-	$(flow_orfs) do-cts
+	$(flow_orfs) CORNERS='$(flow_hold_corners)' do-cts
 	SHIFT_HOLD_STAGE=cts SHIFT_HOLD_INPUT=4_1_cts SHIFT_HOLD_OUTPUT=4_2_cts_shift \
-	    $(call flow_run,$(flow_dir)/shift_hold.tcl,4_2_cts_shift) || { rm -f $@; exit 1; }
+	    $(call flow_hold_run,$(flow_dir)/shift_hold.tcl,4_2_cts_shift) || { rm -f $@; exit 1; }
 	cp $(flow_results)/4_2_cts_shift.odb $@
 
-# Global routing, hold repair in shift on its wires, then detailed routing
+# Global routing with its hold repair, hold repair in shift on its wires,
+# then detailed routing
 $(flow_results)/5_route.odb: $(flow_results)/4_cts.odb $(flow_stamps)/route
-	$(flow_orfs) do-5_1_grt
+	$(flow_orfs) CORNERS='$(flow_hold_corners)' do-5_1_grt
 	SHIFT_HOLD_STAGE=route SHIFT_HOLD_INPUT=5_1_grt SHIFT_HOLD_OUTPUT=5_1_1_grt_shift \
-	    $(call flow_run,$(flow_dir)/shift_hold.tcl,5_1_1_grt_shift) || { rm -f $@; exit 1; }
+	    $(call flow_hold_run,$(flow_dir)/shift_hold.tcl,5_1_1_grt_shift) || { rm -f $@; exit 1; }
 	cp $(flow_results)/5_1_1_grt_shift.odb $(flow_results)/5_1_grt.odb
 	$(flow_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, the final report with its 6_final.odb and the GDS from its DEF, then
 # the ECO stage on the routed block (FLOW_ECO=1, the default), each step with
-# its own database:
-#   6_1_0_pre_eco.odb  the block as routed
-#   6_1_1_clock.odb    clock window ECO: tree cells swapped between threshold
-#                      variants on the final report's parasitics, no wire
-#                      touched (flow/eco/eco_clock.tcl)
-#   6_2_eco.odb        hold ECO: sign-off's slacks of the block above
-#                      (`signoff run --only slack`), delay buffers, and
-#                      detailed routing again from the global route's guides
-#                      (flow/eco/eco_hold.tcl)
-#   6_3_swap.odb       last hold misses: sign-off's slacks again, the cells
-#                      that launch the paths one threshold step slower, no
-#                      wire touched (flow/eco/eco_hold_swap.tcl)
-# with the final report after each and the GDS at the end. The ECO's
-# detailed routing takes about as long as the route stage's and peaks near
-# 40 GB: nothing else routes beside it.
+# its own database. No step adds a cell or touches a wire, since hold is
+# closed before detailed routing:
+#   6_1_0_pre_eco.odb    the block as routed
+#   6_1_1_clock.odb      clock window ECO: tree cells swapped between
+#                        threshold variants on the final report's
+#                        parasitics (flow/eco/eco_clock.tcl)
+#   6_2_swap_shift.odb   last hold misses in shift, then in func: sign-off's
+#   6_3_swap.odb         slacks of the block above (`signoff run --only
+#                        slack`), cells of each missing path swapped to a
+#                        slower master of the same footprint; each step
+#                        fails if a miss is left (flow/eco/eco_hold_swap.tcl)
+# with the final report after the clock ECO and after the swaps, and the GDS
+# at the end.
 FLOW_ECO ?= 1
 
 # Sign-off's slacks of the current 6_final.odb: $(1) the output folder,
@@ -145,14 +147,12 @@ $(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
 	    cp $(flow_results)/6_1_1_clock.odb $(flow_results)/6_1_fill.odb && \
 	    $(flow_orfs) do-6_report && \
 	    $(call flow_eco_slack,$(flow_work)/eco/signoff,$(flow_work)/eco_slack.log) && \
-	    ECO_SLACK_DIR=$(flow_work)/eco/signoff ECO_INPUT=6_1_1_clock ECO_OUTPUT=6_2_eco \
-	        $(call flow_run,$(flow_dir)/eco/eco_hold.tcl,6_2_eco) && \
-	    cp $(flow_results)/6_2_eco.odb $(flow_results)/6_1_fill.odb && \
-	    $(flow_orfs) do-6_report && \
-	    $(call flow_eco_slack,$(flow_work)/eco/signoff_hold,$(flow_work)/eco_slack_hold.log) && \
-	    ECO_SLACK_DIR=$(flow_work)/eco/signoff_hold ECO_SWAP_INPUT=6_2_eco ECO_SWAP_OUTPUT=6_3_swap \
-	    ECO_SWAP_SPEF=$(flow_results)/6_final.spef \
-	        $(call flow_run,$(flow_dir)/eco/eco_hold_swap.tcl,6_3_swap) && \
+	    ECO_SLACK_DIR=$(flow_work)/eco/signoff ECO_SWAP_SPEF=$(flow_results)/6_final.spef \
+	    ECO_SWAP_MODE=shift ECO_SWAP_INPUT=6_1_1_clock ECO_SWAP_OUTPUT=6_2_swap_shift \
+	        $(call flow_hold_run,$(flow_dir)/eco/eco_hold_swap.tcl,6_2_swap_shift) && \
+	    ECO_SLACK_DIR=$(flow_work)/eco/signoff ECO_SWAP_SPEF=$(flow_results)/6_final.spef \
+	    ECO_SWAP_MODE=func ECO_SWAP_INPUT=6_2_swap_shift ECO_SWAP_OUTPUT=6_3_swap \
+	        $(call flow_hold_run,$(flow_dir)/eco/eco_hold_swap.tcl,6_3_swap) && \
 	    cp $(flow_results)/6_3_swap.odb $(flow_results)/6_1_fill.odb && \
 	    $(flow_orfs) do-6_report do-gds || { rm -f $@; exit 1; }; \
 	fi
@@ -162,6 +162,11 @@ $(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
 # ----------------------------------------------------------------------------
 # Both run in the flow's environment, which holds its settings and corners
 flow_run = $(flow_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+
+# Hold sessions time the typical corner as well, since sign-off judges hold
+# there too
+flow_hold_corners := slow typical fast
+flow_hold_run = $(flow_orfs) CORNERS='$(flow_hold_corners)' run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: place-check floorplan-check floorplan-check-demo
 
@@ -194,3 +199,36 @@ HOLD_BUFFERS_DB ?= $(flow_results)/6_final.odb
 # Hold buffers of the routed block by what they feed
 hold-buffers:
 	HOLD_BUFFERS_DB=$(HOLD_BUFFERS_DB) openroad -no_init -exit $(flow_root)/scripts/hold_buffers.tcl
+
+# Hold slack of every endpoint under HOLD_SLACKS_BELOW ps, per mode and
+# corner, one corner a session: on the global route's wires, the placement
+# estimate, or a SPEF (one file, or sign-off's folder of CORNER.spef).
+# HOLD_SLACKS_REFERENCE=worst times the inputs as the hold sessions do.
+HOLD_SLACKS_DB         ?= $(flow_results)/5_1_grt.odb
+HOLD_SLACKS_PARASITICS ?= global_route
+HOLD_SLACKS_REFERENCE  ?= sdc
+HOLD_SLACKS_BELOW      ?= 100
+HOLD_SLACKS_OUT        ?= $(flow_work)/hold_slacks/$(basename $(notdir $(HOLD_SLACKS_DB)))
+
+hold_slacks_log         = hold_slacks_$(notdir $(HOLD_SLACKS_OUT))
+
+.PHONY: hold-slacks hold-drift
+
+hold-slacks:
+	@for mode in func shift; do \
+	    for corner in SS:slow TT:typical FF:fast; do \
+	        HOLD_SLACKS_DB=$(HOLD_SLACKS_DB) HOLD_SLACKS_MODE=$$mode HOLD_SLACKS_CORNER=$${corner%%:*} \
+	        HOLD_SLACKS_PARASITICS=$(HOLD_SLACKS_PARASITICS) HOLD_SLACKS_REFERENCE=$(HOLD_SLACKS_REFERENCE) \
+	        HOLD_SLACKS_BELOW=$(HOLD_SLACKS_BELOW) HOLD_SLACKS_OUT=$(HOLD_SLACKS_OUT) \
+	            $(flow_orfs) CORNERS=$${corner##*:} run RUN_SCRIPT=$(flow_root)/scripts/hold_slacks.tcl \
+	            RUN_LOG_NAME_STEM=$(hold_slacks_log)_$${mode}_$${corner%%:*} > /dev/null; status=$$?; \
+	        log=$(flow_work)/logs/asap7/ashtabula/base/$(hold_slacks_log)_$${mode}_$${corner%%:*}.log; \
+	        if [ $$status -ne 0 ]; then tail -5 $$log; exit 1; fi; \
+	        grep -a -h '^HOLD-SLACKS' $$log; \
+	    done; \
+	done
+
+# Drift of each endpoint's hold slack from one set of tables to another
+# (hold-slacks folders, or sign-off's output folder)
+hold-drift:
+	tclsh $(flow_root)/scripts/hold_drift.tcl $(HOLD_DRIFT_FROM) $(HOLD_DRIFT_TO)

@@ -130,14 +130,18 @@ source $::env(PROJECT_ROOT)/flow/scan/order_by_leaf.tcl
 # path comes in ASHTABULA_SDC.
 read_sdc $::env(ASHTABULA_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# Hold margin on the frame inputs
-# Their budget counts from the mean core arrival, which the placement
-# estimate put 35 ps above the extracted figure on run 8, where these inputs
-# missed hold by up to 16 ps. Repair sees a minimum input delay 30 ps lower.
-set frame_inputs [get_ports {frame_pulse rpt_ready}]
-set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -min -30 $frame_inputs
+# Input references and margins
+# Each input counts from the worst reference pin that sign-off can pick
+# (flow/hold_reference.tcl). Repair sees the frame inputs' minimum input
+# delay HOLD_INPUT_MARGIN lower, and the APB inputs at the constraints'
+# minimum of 0.
+source $::env(PROJECT_ROOT)/flow/hold_reference.tcl
+set input_margins [dict create core_clk $::env(HOLD_INPUT_MARGIN) apb_clk 0]
+dict for {clock ports} [referenced_inputs] {
+    retime_input_references $clock $ports [expr {-[dict get $input_margins $clock]}]
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -149,7 +153,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-puts "Slack after repair, worst of both corners"
+puts "Slack after repair, worst of all corners"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1

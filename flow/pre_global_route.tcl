@@ -10,8 +10,22 @@ set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
 # Setup first, then hold with a bound on its passes. On run 10 the hold
 # repair took 29 minutes and 4,167 buffers for the 4,659 endpoints under its
 # 10 ps margin, and left one scan input at -6.9 ps.
+#
+# The constraints come from the tree stage's written SDC, whose reference
+# pins were chosen on the placement estimate. Once the global route's wires
+# are estimated, each input gets the worst reference pin on them
+# (flow/hold_reference.tcl), with the frame inputs ROUTE_HOLD_INPUT_MARGIN
+# lower and the APB inputs at the constraints' minimum of 0.
 rename ::repair_timing_helper ::flow_repair_timing_helper
 proc ::repair_timing_helper {args} {
+    set ::clock_tree_built 1
+    source /opt/signoff/sdc.tcl
+    source $::env(PROJECT_ROOT)/flow/hold_reference.tcl
+    set margins [dict create core_clk $::env(ROUTE_HOLD_INPUT_MARGIN) apb_clk 0]
+    dict for {clock ports} [written_referenced_inputs $::env(RESULTS_DIR)/4_cts.sdc] {
+        retime_input_references $clock $ports [expr {-[dict get $margins $clock]}]
+    }
+
     ::flow_repair_timing_helper -setup {*}$args
     ::flow_repair_timing_helper -hold -max_passes $::env(ROUTE_HOLD_MAX_PASSES) {*}$args
 }

@@ -13,7 +13,7 @@
 # about 35 ps from the placement estimate to the extracted wires.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_ROOT)/flow/hold_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(SHIFT_HOLD_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -40,21 +40,22 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 read_sdc $::env(ASHTABULA_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+estimate_wires $routed
 
 # Input margin
 # Every hop of a chain is timed in shift, and a bare hop inside one leaf has
 # only about 6 ps of hold slack at the fast corner, so the repair margin
-# stays small. The inputs, whose drift comes from long port wires and the
-# distance between the mean and the local arrival, get their margin as a
-# lower minimum input delay instead.
-set test_outside [at_mean_arrival scan_clk]
+# stays small. The inputs, whose drift comes from long port wires and from
+# the trees' arrivals moving apart on extracted wires, get their margin as a
+# lower minimum input delay instead, from the worst reference pin (the
+# constraints give each of them a minimum of 0).
+source $::env(PROJECT_ROOT)/flow/hold_reference.tcl
 set input_margin $::env(${prefix}SHIFT_HOLD_INPUT_MARGIN)
-set_input_delay {*}$test_outside -min [expr {-$input_margin}] \
-    [get_ports {scan_in[*] lane*_data[*] lane*_ctrl frame_pulse rpt_ready
-                apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+dict for {clock ports} [referenced_inputs] {
+    retime_input_references $clock $ports [expr {-$input_margin}]
+}
 
-estimate_wires $routed
-puts "Shift slack before repair, worst of both corners"
+puts "Shift slack before repair, worst of all corners"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
@@ -78,7 +79,7 @@ if {$routed} {
 }
 
 estimate_wires $routed
-puts "Shift slack after repair, worst of both corners"
+puts "Shift slack after repair, worst of all corners"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1

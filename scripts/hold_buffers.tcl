@@ -3,9 +3,10 @@
 # ============================================================================
 
 # openroad -no_init -exit scripts/hold_buffers.tcl with HOLD_BUFFERS_DB. A
-# hold buffer is a cell named holdN (timing repair) or eco_hold_* (the ECO).
-# Each chain of them is followed back to the cell or port that drives it and
-# forward to the pins it feeds, and counted once, by what it feeds.
+# hold buffer is a cell named holdN (timing repair) or eco_hold_* (the hold
+# ECO of release 1.0, which placed them after detailed routing). Each chain
+# of them is followed back to the cell or port that drives it and forward to
+# the pins it feeds, and counted once, by what it feeds.
 
 set db_file [expr {[info exists ::env(HOLD_BUFFERS_DB)] ? $::env(HOLD_BUFFERS_DB) : ""}]
 if {$db_file eq "" || ![file exists $db_file]} {
@@ -42,9 +43,13 @@ proc clock_net {inst} {
 # ----------------------------------------------------------------------------
 set classes [dict create]
 set total 0
+set after_routing 0
 foreach inst [$block getInsts] {
     if {![hold_buffer $inst]} continue
     incr total
+    if {[string match eco_hold_* [lindex [split [$inst getName] /] end]]} {
+        incr after_routing
+    }
 
     # Source of the chain
     set source $inst
@@ -123,4 +128,5 @@ foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $classes] {
     puts [format "%-60s %7d" $class $count]
 }
 puts [format "%-60s %7d" total $total]
+puts [format "%-60s %7d" "of these placed after detailed routing" $after_routing]
 puts "Placed cells: [llength [$block getInsts]] (fill and tap cells included)"

@@ -165,6 +165,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # in a bounded number of passes
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export ROUTE_HOLD_SLACK_MARGIN = 10
+export ROUTE_HOLD_INPUT_MARGIN = 30
 export ROUTE_HOLD_MAX_PASSES   = 20
 
 # Shift hold again on global-route wires, in its own session

@@ -128,9 +128,13 @@ proc retime_input_references {clock ports min_delay} {
     # registers, then the nearest to the mean at every corner
     set chosen [dict create]
     set groups [dict create]
+    set kept   0
     foreach port [get_ports $ports] {
         set captured [::hold_reference::capture_pins $port $clock_pins]
-        if {![llength $captured]} continue
+        if {![llength $captured]} {
+            incr kept
+            continue
+        }
         if {![dict exists $groups $captured]} {
             set shared [dict create]
             foreach label $captured {
@@ -167,6 +171,9 @@ proc retime_input_references {clock ports min_delay} {
             $name [llength $members] [get_full_name [lindex $members 0]] $label $common \
             $own_common [expr {$own eq "" ? "none" : $own}] \
             [sta::time_sta_ui [lindex [dict get $offsets $label] 0]] $delay]
+    }
+    if {$kept > 0} {
+        puts "Hold reference $name: $kept inputs reach no register of the clock and keep their pin"
     }
     return $chosen
 }

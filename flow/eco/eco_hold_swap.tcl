@@ -98,6 +98,9 @@ foreach file $files {
         error "hold swap ECO found no slack rows in $file"
     }
 }
+if {[dict size $setup] == 0} {
+    error "hold swap ECO found no functional setup slack in $::env(ECO_SLACK_DIR)"
+}
 puts "hold swap ECO $mode: [dict size $misses] endpoints under $margin ps in sign-off's slacks"
 
 # ----------------------------------------------------------------------------

@@ -144,11 +144,23 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 # up to 16 ps.
 export HOLD_INPUT_MARGIN      = 30
 
+# Hold sessions time each input from the worst reference pin that sign-off
+# can pick (flow/hold_reference.tcl), among the register clock pins within
+# this many ps of the mean arrival at every corner. Sign-off picks the pin
+# nearest the mean on its own extraction, which moves single sinks against
+# the flow's estimate by a few ps.
+export HOLD_REFERENCE_WINDOW  = 5
+
 # Hold in scan shift is repaired in a session of its own after the tree
 # stage (flow/shift_hold.tcl). With the chains ordered by leaf, 6,153 hops
 # had 10 to 15 ps of hold slack on the placement estimate, so the margin of
 # run 10 (15 ps) would buffer them all. The inputs get their own margin,
 # the 35 ps that run 10's lane inputs drifted by to the extracted wires.
+# Timed as the hold sessions now time them, release 1.0's tree-stage block
+# already showed its sign-off misses within 2.6 ps (scan_in[5] -22.9, -24.9
+# and -25.8 ps at SS, TT and FF, against -22.2, -27.5 and -27.4 ps signed
+# off), but 305 input endpoints were under zero at SS against sign-off's
+# 615, so the lane inputs' own drift is larger and the 35 ps stay.
 export ASHTABULA_SHIFT_SDC     = $(PROJECT_ROOT)/constraints/ashtabula_shift.sdc
 export SHIFT_HOLD_SLACK_MARGIN = 5
 export SHIFT_HOLD_INPUT_MARGIN = 35
@@ -162,13 +174,27 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Hold repair on global-route wires keeps a wider margin than after the tree,
-# in a bounded number of passes
+# in a bounded number of passes. Run 9 repaired at 5 ps here and missed by
+# up to 4.1 ps at FF on extracted wires, a drift of 9.1 ps, the largest on
+# record. On release 1.0's global-route block the only functional miss that
+# sign-off found (side_held[92], -4.0 ps at FF) reads -3.9 ps, which this
+# repair could not mend; it is left to the swap step. The frame inputs keep
+# the tree stage's 30 ps, which release 1.0 carried here in the written SDC
+# and with which they never missed.
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export ROUTE_HOLD_SLACK_MARGIN = 10
 export ROUTE_HOLD_INPUT_MARGIN = 30
 export ROUTE_HOLD_MAX_PASSES   = 20
 
-# Shift hold again on global-route wires, in its own session
+# Shift hold again on global-route wires, in its own session. On release
+# 1.0's global-route block the worst input (scan_in[5]) and register path
+# (lane 2's read_word[27]) read -21.1, -22.3, -26.9 and -9.4 ps at SS, TT,
+# FF and FF, against -22.2, -27.5, -27.4 and -8.8 ps signed off: at most
+# 5.2 ps of drift. The lane 0 and 3 inputs read -4.5 and -1.2 ps at SS with
+# 37 endpoints under zero, where sign-off had 598, so their drift lies
+# between about 5 and 18 ps. The inputs keep 15 ps beyond the repair margin
+# until a routed block of this flow measures them (make hold-slacks and
+# hold-drift).
 export ROUTE_SHIFT_HOLD_SLACK_MARGIN = 10
 export ROUTE_SHIFT_HOLD_INPUT_MARGIN = 15
 

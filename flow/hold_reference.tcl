@@ -89,7 +89,12 @@ proc ::hold_reference::common {path shared} {
 
 # Every port of ports that counts from clock gets the worst pin for its
 # capture registers, and a minimum delay of min_delay (in the session's time
-# unit) less the pin's lateness
+# unit) less the amount by which that pin's early arrival trails the
+# earliest early arrival among the pins that sign-off could pick: those
+# within HOLD_REFERENCE_WINDOW ps of the mean at every corner. Sign-off picks
+# its pin by the midpoint of early and late arrival, while the input
+# launches at the pin's early arrival, and pins with one midpoint differ in
+# early arrival by a few ps.
 proc retime_input_references {clock ports min_delay} {
     lassign [::clock_arrival::measure $clock] name pins means
     if {![dict size $means]} {
@@ -108,15 +113,20 @@ proc retime_input_references {clock ports min_delay} {
         dict set paths $label [::hold_reference::clock_path $pin]
         set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
         if {![dict exists $rising $name]} continue
-        set off  0
-        set late 0
+        set off 0
         dict for {corner time} [dict get $rising $name] {
-            set deviation [expr {$time - [dict get $means $corner]}]
-            set off  [expr {max($off, abs($deviation))}]
-            set late [expr {max($late, $deviation)}]
+            set off [expr {max($off, abs($time - [dict get $means $corner]))}]
         }
-        dict set offsets $label [list $off $late]
+        set early [dict create]
+        dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise min] {
+            lassign $key key_clock corner edge
+            if {$key_clock eq $name && $edge eq "rise"} {
+                dict set early $corner $time
+            }
+        }
+        dict set offsets $label [list $off $early]
     }
+    set window [expr {[sta::time_ui_sta $::env(HOLD_REFERENCE_WINDOW)]}]
 
     # The session's own pin, for the log
     set own ""
@@ -143,29 +153,45 @@ proc retime_input_references {clock ports min_delay} {
                 }
             }
             set best {}
+            set ranks {}
             dict for {label entry} $offsets {
                 set rank [list [::hold_reference::common [dict get $paths $label] $shared] [lindex $entry 0] $label]
+                lappend ranks $rank
                 if {$best eq "" || [lindex $rank 0] < [lindex $best 0] ||
                     ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
                     set best $rank
                 }
             }
+
+            # Earliest early arrival at each corner within the window
+            set earliest [dict create]
+            foreach rank $ranks {
+                lassign $rank common off label
+                if {$common != [lindex $best 0] || ($off > $window && $label ne [lindex $best 2])} continue
+                dict for {corner time} [lindex [dict get $offsets $label] 1] {
+                    if {![dict exists $earliest $corner] || $time < [dict get $earliest $corner]} {
+                        dict set earliest $corner $time
+                    }
+                }
+            }
+            set trail 0.0
+            dict for {corner time} [lindex [dict get $offsets [lindex $best 2]] 1] {
+                set trail [expr {max($trail, $time - [dict get $earliest $corner])}]
+            }
+            lappend best $trail
             set own_common -
             if {[dict exists $paths $own]} {
                 set own_common [::hold_reference::common [dict get $paths $own] $shared]
             }
             dict set groups $captured [list {*}$best $own_common]
         }
-        lassign [dict get $groups $captured] common off label own_common
-        dict lappend chosen [list $label $common $own_common] $port
+        lassign [dict get $groups $captured] common off label trail own_common
+        dict lappend chosen [list $label $common $own_common $trail] $port
     }
 
-    # A pin later than the mean at some corner would make the input late
-    # there, so the minimum delay drops by that much
     dict for {key members} $chosen {
-        lassign $key label common own_common
-        set late  [sta::time_sta_ui [expr {max(0.0, [lindex [dict get $offsets $label] 1])}]]
-        set delay [expr {$min_delay - $late}]
+        lassign $key label common own_common trail
+        set delay [expr {$min_delay - [sta::time_sta_ui $trail]}]
         set_input_delay -clock $name -reference_pin [dict get $objects $label] -min $delay $members
         puts [format "Hold reference %s: %d inputs (%s) from %s, %d clock nets shared (%s from %s), %.1f ps from the mean, minimum delay %.1f" \
             $name [llength $members] [get_full_name [lindex $members 0]] $label $common \

@@ -28,11 +28,14 @@ export ADDITIONAL_LEFS   = $(SRAM_LEF_DIR)/fakeram_256x128.lef \
 export ADDITIONAL_LIBS   = $(SRAM_LIB_DIR)/fakeram_256x128.lib \
                            $(SRAM_LIB_DIR)/fakeram7_128x64.lib
 
-# The macros have a typical view only, so both corners read it
+# The macros have a typical view only, so every corner reads it. The hold
+# sessions time the typical corner as well (flow.mk gives them CORNERS =
+# slow typical fast), since sign-off judges hold there too.
 export CORNER            = WC
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export SDC_FILE          = $(PROJECT_ROOT)/constraints/ashtabula_func.sdc
 export ASHTABULA_SDC     = $(SDC_FILE)
@@ -141,11 +144,29 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 5
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 
+# The frame inputs' minimum input delay is lowered by this in the repair
+# after the tree (ps). On run 8 the placement estimate put the mean core
+# arrival 35 ps above the extracted figure, and these inputs missed hold by
+# up to 16 ps.
+export HOLD_INPUT_MARGIN      = 30
+
+# Hold sessions time each input from the worst reference pin that sign-off
+# can pick (flow/hold_reference.tcl), among the register clock pins within
+# this many ps of the mean arrival at every corner. Sign-off picks the pin
+# nearest the mean on its own extraction, which moves single sinks against
+# the flow's estimate by a few ps.
+export HOLD_REFERENCE_WINDOW  = 5
+
 # Hold in scan shift is repaired in a session of its own after the tree
 # stage (flow/shift_hold.tcl). With the chains ordered by leaf, 6,153 hops
 # had 10 to 15 ps of hold slack on the placement estimate, so the margin of
 # run 10 (15 ps) would buffer them all. The inputs get their own margin,
 # the 35 ps that run 10's lane inputs drifted by to the extracted wires.
+# Timed as the hold sessions now time them, release 1.0's tree-stage block
+# already showed its sign-off misses within 2.6 ps (scan_in[5] -22.9, -24.9
+# and -25.8 ps at SS, TT and FF, against -22.2, -27.5 and -27.4 ps signed
+# off), but 305 input endpoints were under zero at SS against sign-off's
+# 615, so the lane inputs' own drift is larger and the 35 ps stay.
 export ASHTABULA_SHIFT_SDC     = $(PROJECT_ROOT)/constraints/ashtabula_shift.sdc
 export SHIFT_HOLD_SLACK_MARGIN = 5
 export SHIFT_HOLD_INPUT_MARGIN = 35
@@ -159,12 +180,27 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Hold repair on global-route wires keeps a wider margin than after the tree,
-# in a bounded number of passes
+# in a bounded number of passes. Run 9 repaired at 5 ps here and missed by
+# up to 4.1 ps at FF on extracted wires, a drift of 9.1 ps, the largest on
+# record. On release 1.0's global-route block the only functional miss that
+# sign-off found (side_held[92], -4.0 ps at FF) reads -3.9 ps, which this
+# repair could not mend; it is left to the swap step. The frame inputs keep
+# the tree stage's 30 ps, which release 1.0 carried here in the written SDC
+# and with which they never missed.
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export ROUTE_HOLD_SLACK_MARGIN = 10
+export ROUTE_HOLD_INPUT_MARGIN = 30
 export ROUTE_HOLD_MAX_PASSES   = 20
 
-# Shift hold again on global-route wires, in its own session
+# Shift hold again on global-route wires, in its own session. On release
+# 1.0's global-route block the worst input (scan_in[5]) and register path
+# (lane 2's read_word[27]) read -21.1, -22.3, -26.9 and -9.4 ps at SS, TT,
+# FF and FF, against -22.2, -27.5, -27.4 and -8.8 ps signed off: at most
+# 5.2 ps of drift. The lane 0 and 3 inputs read -4.5 and -1.2 ps at SS with
+# 37 endpoints under zero, where sign-off had 598, so their drift lies
+# between about 5 and 18 ps. The inputs keep 15 ps beyond the repair margin
+# until a routed block of this flow measures them (make hold-slacks and
+# hold-drift).
 export ROUTE_SHIFT_HOLD_SLACK_MARGIN = 10
 export ROUTE_SHIFT_HOLD_INPUT_MARGIN = 15
 
@@ -178,17 +214,7 @@ export ROUTE_MAX_WIRE_LENGTH   = 60
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 
-# Hold ECO on the routed block (flow/eco/eco_hold.tcl, with FLOW_ECO=1, the default):
-# endpoints under the margin in sign-off's slacks get delay buffers
-export ECO_HOLD_SLACK_MARGIN = 3
-export ECO_DELAY_CELL        = BUFx2_ASAP7_75t_R
-# Every wire is routed again from the guides (all), or the touched nets only
-# (touched); and detailed routing runs again after a DRT-1231 stop, at most
-# this often
-export ECO_ROUTE_SCOPE       = all
-export ECO_ROUTE_ATTEMPTS    = 4
-
-# Clock window ECO (flow/eco/eco_clock.tcl), ahead of the hold ECO: tree
+# Clock window ECO (flow/eco/eco_clock.tcl), ahead of the hold swaps: tree
 # cells swapped between threshold variants until each balanced tree's sinks
 # lie within the target at the slow corner (the specification's 80 ps, less
 # 6 ps for the step from the flow's extraction to sign-off's), keeping a
@@ -198,9 +224,10 @@ export ECO_CLOCK_WINDOW        = 74
 export ECO_CLOCK_SETUP_RESERVE = 10
 export ECO_CLOCK_ROUNDS        = 6
 
-# Last hold misses after the hold ECO (flow/eco/eco_hold_swap.tcl): the cell
-# that launches each path under the margin in sign-off's slacks goes one
-# threshold step slower where its paths keep the setup reserve (ps)
+# Last hold misses (flow/eco/eco_hold_swap.tcl, shift then func): cells of
+# each path under the margin in sign-off's slacks take a slower master of
+# the same footprint, the launching cell first, where the functional paths
+# through them keep the setup reserve (ps). A miss left under zero stops make.
 export ECO_SWAP_MARGIN         = 2
 export ECO_SWAP_SETUP_RESERVE  = 10
 

@@ -21,8 +21,7 @@ pass on the RTL, last in the bench of run 15b (6d75e9a), and the restart
 run passes on the final netlist, last in run 15a. The long-window run, an own check of
 ``make signoff`` that no bench run of the sign-off command names, covers
 a window over 65,536 samples. model/check_model.py is
-the model's self-check. A run marked planned has not been run yet; none is
-left.
+the model's self-check. A run marked planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +262,62 @@ Their fixes are in the specification.
      - resets (the R14 monitor of rpt_valid and rpt_ready)
 
 
-3. Weaknesses of the coverage
+3. Findings on release 1.0
+==========================
+
+Release 1.0 was examined as a block that chip integration takes and that
+may need a late fix. The cases in the following table were found, and their
+fixes are in the specification and the flow of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The block has no spare cells, so any change of function after the
+       release needs new base layers.
+     - serious
+     - 48 clusters of kit cells in the RTL (``spare_cells``), placed and
+       fixed by a stated rule before the clock tree, their flops on the core
+       tree and the scan chains (specification, section 11.5).
+     - ``make spares`` and the floorplan check on every placement; sign-off
+       on the 1.1 block (planned)
+   * - F2
+     - The flow's hold sessions timed inputs from a reference of their own
+       choice, left the typical corner out, and in shift read the clock gate's
+       view with its enable condition, so that 10,786 of 17,833 registers had
+       no clock there. The hold ECO then added 115 delay buffers after
+       detailed routing and routed every wire again.
+     - moderate
+     - Every hold session times each input from the worst reference that
+       sign-off can choose, at SS, TT and FF, with the clock gate's view as
+       sign-off reads it. After detailed routing only cells of the same
+       footprint are swapped, and detailed routing runs once.
+     - run 17 at global route; the 1.1 release run (planned)
+   * - F3
+     - Neither SDC limits the transition on clock paths. A core tree pin read
+       112.1 ps at SS and 114.4 ps at FF while the register pins read at most
+       29.3 ps.
+     - moderate
+     - Both SDCs set an 80 ps clock-path limit, the tree stage repairs the
+       nets over it, and the own clock-slew check fails on any tree pin over
+       it.
+     - ``make clock-slew`` in ``make signoff``; sign-off's electrical check
+       on the 1.1 block (planned)
+   * - F4
+     - Sign-off's clock_skew figure (94.1 ps) and the project's core window
+       (72.3 ps at SS) disagree, and no document says why.
+     - minor
+     - The integration notes reconcile the two figures on the 1.1 block.
+     - the 1.1 release run (planned)
+
+
+4. Weaknesses of the coverage
 =============================
 
 The testbench observes the block only at its ports, and it cannot isolate the
@@ -278,7 +332,7 @@ written:
 * DROP_COUNT saturation at 65,535, which needs 65,536 dropped reports.
 
 
-4. Not adopted
+5. Not adopted
 ==============
 
 Two proposals were not adopted. They are given in the following table with

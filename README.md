@@ -190,13 +190,17 @@ Verilator, Icarus Verilog, KLayout, jq and Python 3 with NumPy.
 | `make bench` | sign-off function checks alone |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement |
-| `make cts route final` | clock tree, routing, fill, the ECO stage (clock window swaps, hold buffers with detailed routing again, swaps for the last hold misses; `FLOW_ECO=0` leaves it out) and GDS |
+| `make cts route final` | clock tree, routing, fill, the ECO stage (clock window swaps, then swaps of cells of the same footprint for the last hold misses in shift and func, with no cell added and no wire changed; `FLOW_ECO=0` leaves it out) and GDS |
 | `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, long-window run, scan shift, Gray-bus table, restart table, clock report, clock-pin slew, utilization and SLVT share, hand-off views), with a drop map of each rail; summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
 | `signoff run signoff/ashtabula.toml --release --out build/signoff/release` | the release bars on the built block, nothing open; a run of its own, since the command takes `--record` and `--release` only apart |
 | `make handoff` | hand-off views in `build/handoff` from the routed block and sign-off's parasitics, each read back |
 | `make long-window` | the bench's long-window run on the RTL (a window of 65,600 samples); `make long-window-demo` must see it fail on a mutated RTL copy |
 | `make hold-buffers` | hold buffers of the routed block by what they feed |
 | `make pin-map` | the pin table by edge of the routed block |
+| `make spares` | spare cells by kind and region, their reach, ties and attributes (`CHECK_DB=` a placed database, default the final one) |
+| `make placed-picture` | `doc/pictures/placed.png` from the placed database, spare clusters marked |
+| `make hold-slacks` | hold slack of each endpoint per mode and corner on a chosen database and parasitics source (`HOLD_SLACKS_DB`, `HOLD_SLACKS_PARASITICS`) |
+| `make hold-drift` | the drift between two hold-slack dumps, or a dump and sign-off's output, by endpoint class (`HOLD_DRIFT_FROM`, `HOLD_DRIFT_TO`) |
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/design_review.rst`, `doc/integration.rst`; runs: `runs/runs.rst`.

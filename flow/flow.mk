@@ -109,12 +109,16 @@ $(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(flow_stamps)/cts
 	cp $(flow_results)/4_2_cts_shift.odb $@
 
 # Global routing with its hold repair, hold repair in shift on its wires,
-# then detailed routing
+# then detailed routing. The global router stops on overflow, and detailed
+# routing starts only when hold is met on the global route's wires in both
+# modes at SS, TT and FF, with the inputs timed as the hold sessions time
+# them (route gate, log in build/flow/route_gate.log).
 $(flow_results)/5_route.odb: $(flow_results)/4_cts.odb $(flow_stamps)/route
 	$(flow_orfs) CORNERS='$(flow_hold_corners)' do-5_1_grt
 	SHIFT_HOLD_STAGE=route SHIFT_HOLD_INPUT=5_1_grt SHIFT_HOLD_OUTPUT=5_1_1_grt_shift \
 	    $(call flow_hold_run,$(flow_dir)/shift_hold.tcl,5_1_1_grt_shift) || { rm -f $@; exit 1; }
 	cp $(flow_results)/5_1_1_grt_shift.odb $(flow_results)/5_1_grt.odb
+	$(call flow_route_gate,$(flow_work)/route_gate.log) || { rm -f $@; exit 1; }
 	$(flow_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, the final report with its 6_final.odb and the GDS from its DEF, then
@@ -171,6 +175,19 @@ flow_run = $(flow_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 flow_hold_corners := slow typical fast
 flow_hold_run = $(flow_orfs) CORNERS='$(flow_hold_corners)' run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
+# Hold on the global route's wires, six tables (two modes, three corners),
+# each with its worst endpoint at or above 0 ps: $(1) the log
+ROUTE_GATE_DB ?= $(flow_results)/5_1_grt.odb
+
+flow_route_gate = $(MAKE) --no-print-directory -C $(flow_root) hold-slacks \
+                      HOLD_SLACKS_DB=$(ROUTE_GATE_DB) HOLD_SLACKS_PARASITICS=global_route \
+                      HOLD_SLACKS_REFERENCE=worst HOLD_SLACKS_BELOW=100 \
+                      HOLD_SLACKS_OUT=$(flow_work)/hold_slacks/route_gate > $(1) 2>&1 && \
+                  grep -E '^HOLD-SLACKS (func|shift) (SS|TT|FF):' $(1) | \
+                  awk '{ count++; worst = $$0; sub(/.*worst /, "", worst); sub(/ ps.*/, "", worst); \
+                         print "route gate: " $$0; if (worst + 0 < 0 || worst !~ /^-?[0-9.]+$$/) bad++ } \
+                       END { if (count != 6 || bad) { print "route gate: hold not met, or not six tables"; exit 1 } }'
+
 .PHONY: place-check floorplan-check floorplan-check-demo
 
 # Constraints, placement and supply of the placed block
@@ -216,7 +233,11 @@ HOLD_SLACKS_OUT        ?= $(flow_work)/hold_slacks/$(basename $(notdir $(HOLD_SL
 
 hold_slacks_log         = hold_slacks_$(notdir $(HOLD_SLACKS_OUT))
 
-.PHONY: hold-slacks hold-drift
+.PHONY: hold-slacks hold-drift route-gate
+
+# The route stage's gate alone, on ROUTE_GATE_DB
+route-gate:
+	$(call flow_route_gate,$(flow_work)/route_gate_$(basename $(notdir $(ROUTE_GATE_DB))).log)
 
 hold-slacks:
 	@for mode in func shift; do \

@@ -269,6 +269,10 @@ proc path_cells {endpoint corner} {
             [string first / [get_full_name $point_pin]] < 0} continue
         set inst [[sta::sta_to_db_pin $point_pin] getInst]
         if {$inst eq $capture || [[$inst getMaster] isBlock]} continue
+
+        # Spare cells keep their masters for a later fix, and odb refuses a
+        # swap on a dont-touch instance
+        if {[$inst isDoNotTouch]} continue
         if {[lsearch -exact $cells $inst] < 0} {
             lappend cells $inst
         }

@@ -942,12 +942,29 @@ the placement estimate, which leaves 16 ps for the step to extracted wires
 buffer of its last branch level at its branch point, so on release 1.0 the
 far leaf buffers of some branches sat 30 to 45 um of M5 wire away and read
 up to 112 ps. After the tree is built, each buffer-driven tree net over the
-aim has its driver moved to the centre of its loads, unless that puts the
-driver's own input net over, and the BUFx16f leaf buffers of a net still
-over take the x12 size. The clock gates of the SRAMs take the ICGx8DC cell,
+aim, a net with a single load included, has its driver moved towards the
+centre of its loads. Each move is legalized before it is judged, and a move
+that puts the driver's own input net over the aim is undone and tried again
+at half the distance. The BUFx16f leaf buffers of a net still over take the
+x12 size. Where the loads of a net lie too far apart for any one place of its
+driver, a copy of the driver on the same input net drives the far half of
+them, so that the depth of the tree is kept. The whole repair runs again at
+the end of the tree stage, on the legal placement that the padding and the
+timing repair leave. The clock gates of the SRAMs take the ICGx8DC cell,
 since a macro clock pin loads its gate with 25 fF. The root padding buffers
 stand halfway along the wire from the port, so that no port drives the whole
 distance to its tree.
+
+Where a clock port's two loads are over the aim, one BUFx12 at their centre
+takes them. The near load is usually the tree builder's delay buffer for a
+small branch, which the long wire to the far load used to balance, so with
+both loads at the same distance that branch comes late (lane 2's port
+registers 35.3 ps from the mean on the tree of release 1.0). In each lane
+tree the earlier branch then gets buffers in front of it, by the delay that
+brings the mean arrival nearest the centre of the tree's window, so that no
+register is further from the mean than half the window. The core tree is
+left as built here, because it takes no root padding that could give the
+delay back.
 
 Leaves that the tree builder spreads over more than 30 um are split after the
 tree stage into groups of at most 20 um, each behind a BUFx12 at its centre.

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 # Local buffers where a leaf buffer sits far from its registers
 source $::env(PROJECT_ROOT)/flow/split_long_leaves.tcl
 
-# Driver copies where a tree net is over the slew target
+# Drivers moved and loads resized where a tree net is over the slew target
 source $::env(PROJECT_ROOT)/flow/repair_clock_slew.tcl
 
 # Hooks are sourced inside a procedure, so the procedures below read these
@@ -160,6 +160,14 @@ estimate_parasitics -placement
 repair_timing_helper
 
 detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Clock slew on the legalized tree
+# ----------------------------------------------------------------------------
+# The padding, the timing repair and their legalization move tree cells, so
+# the nets over the slew target are repaired again on the legal placement
+repair_slow_tree_nets "at the end of the tree stage"
 check_placement -verbose
 
 estimate_parasitics -placement

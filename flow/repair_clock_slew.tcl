@@ -10,9 +10,9 @@
 # not the driver sets it. Each buffer-driven tree net over the target gets
 # its driver moved to the centre of its loads, and where that is not enough
 # its BUFx16f loads take the x12 size. The depth of the tree stays as built
-# below its root. Copies of the driver that took half the loads were tried
-# first, and only moved the same wire onto the net above. Nets of a clock
-# gate are left to the gate's size.
+# below its root. A copy of the driver takes half the loads only after the
+# move and the sizes, since as a first step it only carried the same wire
+# onto the net above. Nets of a clock gate are left to the gate's size.
 
 # Target: the SDC's clock-path limit less the flow's slew margin, which
 # covers the step from the placement estimate to extracted wires
@@ -22,11 +22,13 @@ close $sdc_handle
 if {![regexp -line {^set_max_transition -clock_path (\S+) \[all_clocks\]$} $sdc_text -> slew_limit]} {
     error "$::env(ASHTABULA_SDC) sets no transition limit on clock paths"
 }
-set slew_target [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
-set slew_rounds 3
+set ::slew_target [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+set ::slew_rounds 3
 
-set block  [ord::get_db_block]
-set micron [expr {double([$block getDbUnitsPerMicron])}]
+# Hooks are sourced inside a procedure, so the procedures below read these
+# as globals
+set block    [ord::get_db_block]
+set ::micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # Wires estimated again, then a timing update, since a vertex's slew is
 # read as it stands and the estimate alone leaves the old figure there
@@ -52,8 +54,8 @@ proc worst_pin_slew {name} {
     return $worst
 }
 
-# Tree nets driven by a buffer that a buffer drives, with their worst load
-# pin slew
+# Tree nets driven by a buffer that a buffer or gate drives, with their
+# worst load pin slew
 proc slow_tree_nets {target} {
     set found {}
     foreach net [sta::find_all_clk_nets] {
@@ -71,7 +73,7 @@ proc slow_tree_nets {target} {
                 set worst $slew
             }
         }
-        if {$worst > $target && [llength $loads] >= 2} {
+        if {$worst > $target && [llength $loads] >= 1} {
             lappend found [list $net $driver $loads $worst]
         }
     }
@@ -93,9 +95,12 @@ proc pins_centre {iterms} {
 # ----------------------------------------------------------------------------
 # Driver moves
 # ----------------------------------------------------------------------------
-# Each driver over the target moves to the centre of its loads. A move that
-# puts the driver's own input net over the target, or gains nothing, is
-# undone.
+# Each driver over the target moves towards the centre of its loads, and
+# the cells are legalized before the move is judged. A move that puts the
+# driver's own input net over the target, or gains nothing, is undone, and
+# the next round tries half the distance. On the tree of 267cbbd a leaf
+# buffer stood 124 um from the one split buffer that it drives, and the full
+# move would only have carried that wire onto its input net.
 proc worst_load_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -108,37 +113,211 @@ proc worst_load_slew {net} {
     return $worst
 }
 
-set moves 0
-for {set round 1} {$round <= $slew_rounds} {incr round} {
-    update_estimate
-    set trials {}
-    foreach item [slow_tree_nets $slew_target] {
-        lassign $item net driver loads worst
-        set driver_inst [$driver getInst]
-        lassign [$driver_inst getLocation] old_x old_y
-        lassign [pins_centre $loads] new_x new_y
-        if {abs($new_x - $old_x) + abs($new_y - $old_y) < $micron} continue
-        $driver_inst setLocation $new_x $new_y
-        lappend trials [list $net $driver_inst $worst $old_x $old_y \
-            [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / $micron}]]
-    }
-    if {[llength $trials] == 0} break
+proc legalize {} {
+    set_placement_padding -global \
+        -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+}
 
+proc move_slow_drivers {target rounds} {
+    set moves 0
+    set fractions {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        update_estimate
+        set trials {}
+        foreach item [slow_tree_nets $target] {
+            lassign $item net driver loads worst
+            set driver_inst [$driver getInst]
+            set name [$driver_inst getName]
+            set fraction [expr {[dict exists $fractions $name] ? [dict get $fractions $name] : 1.0}]
+            lassign [$driver_inst getLocation] old_x old_y
+            lassign [pins_centre $loads] centre_x centre_y
+            set new_x [expr {round($old_x + $fraction * ($centre_x - $old_x))}]
+            set new_y [expr {round($old_y + $fraction * ($centre_y - $old_y))}]
+            if {abs($new_x - $old_x) + abs($new_y - $old_y) < $::micron} continue
+            $driver_inst setLocation $new_x $new_y
+            lappend trials [list $net $driver_inst $worst $old_x $old_y $fraction]
+        }
+        if {[llength $trials] == 0} break
+
+        legalize
+        update_estimate
+        foreach trial $trials {
+            lassign $trial net driver_inst worst old_x old_y fraction
+            set name [$driver_inst getName]
+            set now [worst_load_slew $net]
+            set input_worst [worst_load_slew [[$driver_inst findITerm A] getNet]]
+            if {$input_worst > $target || $now >= $worst} {
+                $driver_inst setLocation $old_x $old_y
+                dict set fractions $name [expr {$fraction / 2.0}]
+                puts [format "Clock slew round %d: %s %.1f ps, move of %.2f undone (%.1f ps, input net %.1f ps)" \
+                    $round [$net getName] $worst $fraction $now $input_worst]
+                continue
+            }
+            incr moves
+            lassign [$driver_inst getLocation] x y
+            puts [format "Clock slew round %d: %s %.1f ps to %.1f ps, driver moved %.1f um, input net %.1f ps" \
+                $round [$net getName] $worst $now \
+                [expr {(abs($x - $old_x) + abs($y - $old_y)) / $::micron}] $input_worst]
+        }
+        legalize
+    }
+    return $moves
+}
+
+# Loads of the nets still over
+# Their BUFx16f leaf buffers take the x12 size, which halves the pin load
+# at the end of the wire. A leaf buffer whose own net would go over the
+# target keeps its size.
+proc resize_slow_loads {target} {
+    set small_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set large_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set resized {}
     update_estimate
-    foreach trial $trials {
-        lassign $trial net driver_inst worst old_x old_y distance
-        set now [worst_load_slew $net]
-        set input_worst [worst_load_slew [[$driver_inst findITerm A] getNet]]
-        if {$input_worst > $slew_target || $now >= $worst} {
+    foreach item [slow_tree_nets $target] {
+        lassign $item net driver loads worst
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[$inst getMaster] ne $large_master} continue
+            $inst swapMaster $small_master
+            lappend resized $inst
+        }
+    }
+    update_estimate
+    set kept 0
+    foreach inst $resized {
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net eq "NULL"} continue
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal] && [worst_pin_slew [$iterm getName /]] > $target} {
+                $inst swapMaster $large_master
+                incr kept
+                break
+            }
+        }
+    }
+    return [expr {[llength $resized] - $kept}]
+}
+
+# Drivers of the nets still over
+# Where the loads themselves lie far apart, no place of the driver serves
+# them all. On the placed block with spare cells a leaf-level net kept
+# 109.8 ps after its driver stood at the centre of its 14 leaf buffers. The
+# loads of such a net are cut in two halves across the longer side of their
+# box, and a copy of the driver, on the same input net and so at the same
+# depth, drives the second half from its centre while the driver moves to
+# the centre of the first. The copy is undone where either half stays over
+# the net's old figure or the input net goes over the target.
+proc clone_slow_drivers {target} {
+    set block [ord::get_db_block]
+    set clones 0
+    update_estimate
+    foreach item [slow_tree_nets $target] {
+        lassign $item net driver loads worst
+        if {[llength $loads] < 4} continue
+        set driver_inst [$driver getInst]
+        set input_net [[$driver_inst findITerm A] getNet]
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set ordered [lsort -command [list apply {{axis a b} {
+            set first  [lindex [[$a getInst] getLocation] $axis]
+            set second [lindex [[$b getInst] getLocation] $axis]
+            expr {$first < $second ? -1 : ($first > $second ? 1 : 0)}}} $axis] $loads]
+        set half [expr {[llength $ordered] / 2}]
+        set first_half  [lrange $ordered 0 [expr {$half - 1}]]
+        set second_half [lrange $ordered $half end]
+
+        # The copy comes in as a buffer in front of the second half, then
+        # takes the driver's input net and master
+        lassign [$driver_inst getLocation] old_x old_y
+        lassign [pins_centre $second_half] x y
+        set stem [string map {/ _ [ _ ] _ \\ _ . _} [$driver_inst getName]]
+        set load_pins {}
+        foreach iterm $second_half {
+            lappend load_pins [get_pins [$iterm getName /]]
+        }
+        insert_buffer -buffer_cell [[$driver_inst getMaster] getName] -load_pins $load_pins \
+            -location [list [expr {$x / $::micron}] [expr {$y / $::micron}]] \
+            -buffer_name ${stem}_copy -net_name ${stem}_copy
+        set copy_net [[lindex $second_half 0] getNet]
+        set copy [[$copy_net getFirstOutput] getInst]
+        $copy_net setSigType CLOCK
+        set copy_input [$copy findITerm A]
+        $copy_input disconnect
+        $copy_input connect $input_net
+        lassign [pins_centre $first_half] x y
+        $driver_inst setLocation $x $y
+        legalize
+        update_estimate
+
+        set first_worst  [worst_load_slew $net]
+        set second_worst [worst_load_slew $copy_net]
+        set input_worst  [worst_load_slew $input_net]
+        if {max($first_worst, $second_worst) >= $worst || $input_worst > $target} {
+            set copy_name [get_full_name [get_cells [$copy getName]]]
+            set copy_net_name [get_full_name [get_nets [$copy_net getName]]]
+            foreach iterm $second_half {
+                set pin [get_pins [$iterm getName /]]
+                disconnect_pin $copy_net_name $pin
+                connect_pin [get_full_name [get_nets [$net getName]]] $pin
+            }
+            delete_instance $copy_name
+            delete_net $copy_net_name
             $driver_inst setLocation $old_x $old_y
-            puts [format "Clock slew round %d: %s %.1f ps, move undone (%.1f ps, input net %.1f ps)" \
-                $round [$net getName] $worst $now $input_worst]
+            update_estimate
+            puts [format "Clock slew: %s %.1f ps, copy undone (%.1f and %.1f ps, input net %.1f ps)" \
+                [$net getName] $worst $first_worst $second_worst $input_worst]
             continue
         }
-        incr moves
-        puts [format "Clock slew round %d: %s %.1f ps to %.1f ps, driver moved %.1f um, input net %.1f ps" \
-            $round [$net getName] $worst $now $distance $input_worst]
+        incr clones
+        puts [format "Clock slew: %s %.1f ps, driver copied, %d and %d loads at %.1f and %.1f ps, input net %.1f ps" \
+            [$net getName] $worst [llength $first_half] [llength $second_half] \
+            $first_worst $second_worst $input_worst]
     }
+    legalize
+    return $clones
+}
+
+# Worst slew over every pin of every tree net, with its pin
+proc worst_tree_pin {} {
+    update_estimate
+    set worst 0.0
+    set worst_name ""
+    foreach net [sta::find_all_clk_nets] {
+        foreach iterm [$net getITerms] {
+            set name [$iterm getName /]
+            set slew [worst_pin_slew $name]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_name $name
+            }
+        }
+    }
+    return [list $worst $worst_name]
+}
+
+# Moves, sizes and a report, run after the tree is built and again at the
+# end of the tree stage, once the repairs after it have been legalized
+proc repair_slow_tree_nets {stage} {
+    set moves [move_slow_drivers $::slew_target $::slew_rounds]
+    set resized [resize_slow_loads $::slew_target]
+    set clones [clone_slow_drivers $::slew_target]
+    update_estimate
+    set left [slow_tree_nets $::slew_target]
+    foreach item $left {
+        puts [format "Clock slew over %.1f ps: %s %.1f ps" $::slew_target [[lindex $item 0] getName] [lindex $item 3]]
+    }
+    lassign [worst_tree_pin] worst worst_name
+    puts [format "Clock slew %s, target %.1f ps: %d drivers moved, %d leaf buffers resized to BUFx12_ASAP7_75t_L, %d drivers copied, %d buffer-driven tree nets over, worst pin %.1f ps (%s)" \
+        $stage $::slew_target $moves $resized $clones [llength $left] $worst $worst_name]
 }
 
 # ----------------------------------------------------------------------------
@@ -147,10 +326,10 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
 # The tree builder gives a clock port two loads, the tree's first buffer and
 # a delay buffer, which can stand 110 um apart, and the padding buffers that
 # come later sit on that net. Where a port's loads are over the target, one
-# BUFx12 at their centre takes them. It delays every sink of that clock
-# alike, so the root padding takes it up in its mean.
+# BUFx12 at their centre takes them, and the root padding takes its delay
+# up in the mean.
 set root_master BUFx12_ASAP7_75t_L
-set roots 0
+set root_nets {}
 update_estimate
 foreach net [sta::find_all_clk_nets] {
     if {[$net getFirstOutput] ne "NULL" || [llength [$net getBTerms]] != 1} continue
@@ -162,11 +341,11 @@ foreach net [sta::find_all_clk_nets] {
     }
     if {[llength $loads] < 2} continue
     set worst [worst_load_slew $net]
-    if {$worst <= $slew_target} continue
+    if {$worst <= $::slew_target} continue
     set port [[lindex [$net getBTerms] 0] getName]
     lassign [pins_centre $loads] x y
     insert_buffer -buffer_cell $root_master -net [get_nets [$net getName]] \
-        -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+        -location [list [expr {$x / $::micron}] [expr {$y / $::micron}]] \
         -buffer_name ${port}_root -net_name ${port}_root
     set root_net [[lindex $loads 0] getNet]
     if {[$root_net getFirstOutput] eq "NULL"} {
@@ -174,49 +353,168 @@ foreach net [sta::find_all_clk_nets] {
     }
     $root_net setSigType CLOCK
     [[$block findBTerm $port] getNet] setSigType CLOCK
-    incr roots
+    dict set root_nets $port $root_net
     puts [format "Clock slew: port %s %.1f ps over %d loads, %s %s at their centre" \
         $port $worst [llength $loads] $root_master [[[$root_net getFirstOutput] getInst] getName]]
 }
 
-# Loads of the nets still over
-# Their BUFx16f leaf buffers take the x12 size, which halves the pin load
-# at the end of the wire. A leaf buffer whose own net would go over the
-# target keeps its size.
-set small_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set large_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set resized {}
-update_estimate
-foreach item [slow_tree_nets $slew_target] {
-    lassign $item net driver loads worst
-    foreach iterm $loads {
-        set inst [$iterm getInst]
-        if {[$inst getMaster] ne $large_master} continue
-        $inst swapMaster $small_master
-        lappend resized $inst
-    }
-}
-update_estimate
-set kept 0
-foreach inst $resized {
-    set output_net [[$inst findITerm Y] getNet]
-    if {$output_net eq "NULL"} continue
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm isInputSignal] && [worst_pin_slew [$iterm getName /]] > $slew_target} {
-            $inst swapMaster $large_master
-            incr kept
-            break
+
+# ----------------------------------------------------------------------------
+# Tree nets over the target
+# ----------------------------------------------------------------------------
+repair_slow_tree_nets "after the tree"
+
+# ----------------------------------------------------------------------------
+# Branches behind a port buffer
+# ----------------------------------------------------------------------------
+# The port's near load is often the tree builder's delay buffer for a small
+# branch, which the far load's long wire from the port used to balance. Once
+# both loads hang on the port buffer at their centre, that branch comes late:
+# on the tree of 267cbbd lane 2's 29 sinks behind its delay buffer reached
+# their registers 38.7 ps after the 533 of the main branch, and its port
+# registers sat 35.3 ps from the mean. So the earliest branch gets buffers in
+# front of it, at its first buffer, by the delay that puts the clock's mean
+# arrival at the slow corner nearest the centre of its sinks' window, with
+# the last buffer sized for the step. No sink, and so no port register, is
+# then further from the mean than half the window.
+set branch_cell  BUFx4_ASAP7_75t_L
+set branch_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                  BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set branch_least 5.0
+
+# Register and macro clock pins behind a tree pin, through buffers and gates.
+# Only clock pins hang on tree nets.
+proc branch_sink_pins {iterm} {
+    set pins {}
+    set pending [list [[[$iterm getInst] getFirstOutput] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+                set output [[$load getInst] getFirstOutput]
+                if {$output ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {[$master isBlock] || [$master isSequential]} {
+                lappend pins [$load getName /]
+            }
         }
     }
+    return $pins
 }
-puts "Clock slew: [expr {[llength $resized] - $kept}] leaf buffers resized to BUFx12_ASAP7_75t_L"
 
-# Nets still over are reported, and sign-off's and the project's slew
-# checks judge them on the routed block
-update_estimate
-set left [slow_tree_nets $slew_target]
-foreach item $left {
-    puts [format "Clock slew over %.1f ps: %s %.1f ps" $slew_target [[lindex $item 0] getName] [lindex $item 3]]
+# Slow-corner arrivals of the given clock at the named pins, in ps
+proc branch_arrivals {clock pin_names} {
+    set times {}
+    foreach name $pin_names {
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+        if {[dict exists $arrival $clock slow]} {
+            lappend times [expr {[dict get $arrival $clock slow] * 1e12}]
+        }
+    }
+    if {[llength $times] == 0} {
+        error "no clock arrival of $clock behind [lindex $pin_names 0]"
+    }
+    return $times
 }
-puts [format "Clock slew target %.1f ps: %d drivers moved, %d port buffers, %d buffer-driven tree nets over" \
-    $slew_target $moves $roots [llength $left]]
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Largest distance of any sink from the mean, with the early branch's sinks
+# delayed by the given amount
+proc largest_offset {early others delay} {
+    set times $others
+    foreach time $early {
+        lappend times [expr {$time + $delay}]
+    }
+    set centre [mean $times]
+    return [expr {max([tcl::mathfunc::max {*}$times] - $centre, $centre - [tcl::mathfunc::min {*}$times])}]
+}
+
+# Lane trees only. The core tree takes no root padding that could give the
+# delay back, and its window is closed by the ECO stage on the routed block.
+set branch_buffers 0
+dict for {port root_net} $root_nets {
+    if {![string match lane*_clk $port]} continue
+    update_estimate
+    set branches {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pins [branch_sink_pins $iterm]
+        if {[llength $pins] > 0} {
+            lappend branches [list $iterm $pins [branch_arrivals $port $pins]]
+        }
+    }
+    if {[llength $branches] < 2} continue
+    set branches [lsort -command {apply {{a b} {
+        expr {[mean [lindex $a 2]] < [mean [lindex $b 2]] ? -1 : 1}}}} $branches]
+    lassign [lindex $branches 0] iterm pins early
+    set others {}
+    foreach branch [lrange $branches 1 end] {
+        lappend others {*}[lindex $branch 2]
+    }
+
+    # Best delay in front of the earliest branch, in 0.5 ps steps
+    set built [largest_offset $early $others 0.0]
+    set wanted 0.0
+    set best $built
+    for {set delay 0.5} {$delay <= 100.0} {set delay [expr {$delay + 0.5}]} {
+        set offset [largest_offset $early $others $delay]
+        if {$offset < $best} {
+            set wanted $delay
+            set best $offset
+        }
+    }
+    if {$wanted < $branch_least} continue
+
+    set pin_name [$iterm getName /]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set stem [string map {/ _ [ _ ] _ \\ _ . _} [$inst getName]]
+    set start [mean $early]
+    set delay 0.0
+    set step 25.0
+    set count 0
+    while {$count == 0 || ($wanted - $delay > $step / 2.0 && $count < 6)} {
+        insert_buffer -buffer_cell $branch_cell -load_pins [get_pins $pin_name] \
+            -location [list [expr {$x / $::micron}] [expr {$y / $::micron}]] \
+            -buffer_name ${stem}_branch_$count -net_name ${stem}_branch_$count
+        [$iterm getNet] setSigType CLOCK
+        incr count
+        update_estimate
+        set previous $delay
+        set delay [expr {[mean [branch_arrivals $port $pins]] - $start}]
+        set step [expr {$delay - $previous}]
+    }
+
+    # Last buffer sized to the delay nearest the wanted one
+    set last_inst [[[$iterm getNet] getFirstOutput] getInst]
+    set best_cell $branch_cell
+    set best_error [expr {abs($wanted - $delay)}]
+    foreach cell $branch_sizes {
+        $last_inst swapMaster [[ord::get_db] findMaster $cell]
+        update_estimate
+        set trial [expr {[mean [branch_arrivals $port $pins]] - $start}]
+        if {abs($wanted - $trial) < $best_error} {
+            set best_cell $cell
+            set best_error [expr {abs($wanted - $trial)}]
+        }
+    }
+    $last_inst swapMaster [[ord::get_db] findMaster $best_cell]
+    update_estimate
+    set delay [expr {[mean [branch_arrivals $port $pins]] - $start}]
+    incr branch_buffers $count
+    puts [format "Clock slew: port %s branch %s of %d sinks delayed %.1f ps (wanted %.1f) by %d buffers, last %s; largest offset from the mean %.1f ps, was %.1f" \
+        $port [$inst getName] [llength $pins] $delay $wanted $count $best_cell \
+        [largest_offset $early $others $delay] $built]
+}
+puts "Clock slew: [dict size $root_nets] port buffers, $branch_buffers branch buffers"
+legalize
+lassign [worst_tree_pin] worst worst_name
+puts [format "Clock slew after the port branches: worst pin %.1f ps (%s)" $worst $worst_name]

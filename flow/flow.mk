@@ -16,8 +16,14 @@ flow_stamps   := $(flow_work)/stamps
 FLOW_HOME ?= /opt/orfs/flow
 
 # The platform's config.mk overwrites DONT_USE_CELLS, so the list is given on
-# make's command line. DFFHQx4 has no scan twin.
-flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+# make's command line. DFFHQx4 has no scan twin. The larger RVT scan flops
+# are left out so that no repair sizes a spare flop (SDFHx1, RVT) up inside
+# its fixed cluster, as one global-route repair did in run 17b (DPL-0033);
+# the block's own flops are LVT. A dont-touch mark can't serve there,
+# because the spare flops' scan inputs sit on functional nets, and the
+# resizer stops when a buffer must go ahead of a dont-touch pin (RSZ-3006).
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* \
+                 SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R
 
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(flow_dir)/config.mk \

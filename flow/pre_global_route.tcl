@@ -2,17 +2,6 @@
 # pre_global_route.tcl - hold repair settings after global routing
 # ============================================================================
 
-# Spare flops
-# Their clock and scan connections are final once the tree stage has
-# ordered the chains, and on run 17b this stage's repairs resized one to
-# SDFHx3, which overlapped its cluster and stopped the stage (DPL-0033). From
-# here on they are dont-touch like the rest of their clusters.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match {g_spare*.spares/flop_*} [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-
 # The repair after global routing reads its hold margin from the
 # environment. Run 9 repaired hold at 5 ps on global-route wires and missed
 # it by up to 4.1 ps at the fast corner on extracted ones.

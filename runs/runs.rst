@@ -30,6 +30,7 @@ Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  
 14   d884eac  sign-off (bench)   +7.8      0.0        +2.5       0         0    89,355   13,249
 15   6d75e9a  sign-off (faults)  +7.8      0.0        +2.5       0         0    89,355   13,249
 16   6d75e9a  rebuild (ECO)      +7.8      n/a        +2.5       0         0    89,355   13,249
+17   a912d09  global route       -1.0      -1.0       -4.3       0         n/a  90,891   13,425
 ===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
@@ -42,7 +43,11 @@ project faults and the bench's 77-cycle check; its figures are those of
 run 15a at b47b772 on run 13's block, and run 15b at 6d75e9a ran the
 function checks and the faults only. Run 16 rebuilt the block from an
 empty build folder on a replaced machine; its timing is the ECO stage's
-slack run, and its sign-off run was stopped before a verdict. Overflow is the global router's, where it was run on the
+slack run, and its sign-off run was stopped before a verdict. Run 17 is the
+first run of release 1.1's changes, stopped at the global route (its global
+route stage stopped twice, see its record); its timing is the tree stage's
+repair on the placement estimate, worst of SS, TT and FF, and its cells
+include the 1,536 spare cells (176.4 um2 as synthesized). Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records
@@ -51,9 +56,9 @@ placed database; DRC is counted only after detailed routing.
 Each run that decided something has a record of its own, listed in the
 following table.
 
-===  ============================
+===  ======================================
 Run  Record
-===  ============================
+===  ======================================
 1    run01_first_synthesis.rst
 2    run02_first_placement.rst
 3    run03_registered_copies.rst
@@ -70,4 +75,5 @@ Run  Record
 14   run14_bench_tests.rst
 15   run15_project_faults.rst
 16   run16_rebuild.rst
-===  ============================
+17   run17_release11_at_global_route.rst
+===  ======================================

@@ -26,9 +26,10 @@ beside the clone, gave SIGNOFF PASS with 29 checks passing (lock and record
 compared; frozen, antenna, rebuilt, levels and faults not applicable). Every
 database of run 13 equals run 12's byte for byte, and so does every sign-off
 figure (the record in `runs/signoff.csv` was written again unchanged).
-Figures are from run 13 unless the row says otherwise. The commits after
-6279021 change the testbench, the project's own checks, this README, the run
-records and the documents, and none of the RTL, constraints or flow. Run 14
+Figures are from run 13 unless the row says otherwise. The commits from
+6279021 to 267cbbd change the testbench, the project's own checks, this
+README, the run records and the documents, and none of the RTL, constraints
+or flow; the later ones are release 1.1's work, given below. Run 14
 (commit d884eac, record in `runs/run14_bench_tests.rst`) ran `make signoff`
 again on run 13's block with the stronger bench and the new long-window
 check: SIGNOFF PASS, every own check passing, and every sign-off figure equal
@@ -46,6 +47,27 @@ an empty build folder on a replaced machine: the ECO stage's sign-off
 slacks, the 5,751 hold buffers and the routed picture came out equal to
 run 13's; its sign-off run was stopped before a verdict, so the block's
 sign-off remains that of runs 13 and 15a.
+
+Release 1.1 is in progress on main and is not signed off: every figure in
+the following table is still release 1.0's, from the run the row names. Since
+1.0 the block carries 48 clusters of spare cells (1,536 cells, 1.64% of the
+placed cells) fixed by a stated rule before the clock tree, both SDCs limit
+clock-path transition to 80 ps with a repair in the tree stage, and the
+flow's hold sessions time every input from the worst reference that sign-off
+can choose at SS, TT and FF, so that the ECO stage after detailed routing
+only swaps cells of the same footprint and detailed routing runs once. Run
+17 (record in `runs/run17_release11_at_global_route.rst`) judged these
+changes up to the global route from commit a912d09 on. The spare cells
+pass their check on the placed block (every cell within 23.73 um of a
+cluster, 30 um allowed), the new hold timing reproduces release 1.0's
+sign-off misses at the global route within about 5 ps, and a route gate now
+keeps detailed routing from starting until hold is met there in both modes
+at SS, TT and FF. The global-route stage of the 1.1 block stopped twice on
+the spare flops (a resized spare flop, then a dont-touch mark that the
+resizer cannot buffer around); the fix is in commit f5489fd, and its run
+passed repair_design but had not finished the stage's hold repair when the
+session ended. Detailed routing, the ECO stage and sign-off of the 1.1 block
+have not run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -93,13 +115,18 @@ each, lane alignment 1,307, register file 1,091, report queue 759, APB slave
 
 ## RTL freeze
 
-RTL freeze is declared at commit 4f1ccd1, the last change to `rtl/`; every
-run from run 5 on uses that RTL. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit. The outline
-follows the synthesized area, which changed with run 9's synthesis: die
-432.989 x 111.247 um (48,169 um2), core 428.922 x 106.920 um (45,860 um2),
-utilization 54.2% at the floorplan (run 9). The die area is now also a
-locked goal of at most 48,170 um2.
+RTL freeze is declared at commit 4f1ccd1, and every run from run 5 to run
+16 uses that RTL. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit. The one change since is the
+48 spare-cell clusters of commits 0adb59d and 9612385, for the finding that
+release 1.0 has no spare cells (design review, F1); it adds cells with tied
+inputs and open outputs and changes no function. The outline followed the
+synthesized area until run 16: die 432.989 x 111.247 um (48,169 um2), core
+428.922 x 106.920 um (45,860 um2), utilization 54.2% at the floorplan
+(run 9). Derived again with the spares, it would grow to 48,503 um2 against
+the locked die-area goal of at most 48,170 um2, so `flow/config.mk` now
+gives that die and core, which the synthesized cells and macros fill to
+54.6% (run 17).
 
 ## Status
 
@@ -159,12 +186,11 @@ run catching it. For register_file.sv line 217 (`!command_write` stuck at 0, rea
 returns), doppler_precomp.sv line 486 (stage_valid[2] inverted as the
 cosine register's enable) and lane_align.sv line 142 (the reset term of the
 buffer error event stuck at 1) no legal stimulus was found that reaches an
-output; the reasoning is in run 14's record, and it is not a proof. Also open: the
-shift sessions of the flow still choose their own input reference, so the
-lane and scan inputs reach the ECO with up to 28 ps of hold to mend; the
-flow-side fix (timing each input from a register of another tree, as
-sign-off's choice may) is written down in run 12's record and not made, so
-that the release run repeats run 12. The cell count stays above the required
+output; the reasoning is in run 14's record, and it is not a proof. In
+release 1.0 the shift sessions of the flow chose their own input reference,
+so the lane and scan inputs reached the ECO with up to 28 ps of hold to
+mend; main now times each input from the worst reference that sign-off can
+choose (run 17), which no routed block has confirmed yet. The cell count stays above the required
 50,000, though the command's size check passes, so it is listed here only.
 Sign-off's clock_skew figure reads 94.1 ps; it is a figure of the command,
 not held to a limit, and the project holds the specification's 80 ps as the
@@ -177,6 +203,29 @@ beyond 100 cycles (run 15's record, section 3). Four-state reset coverage
 by a project fault is only the APB ready output; the four-state
 simulation's own demonstration covers the report valid output.
 `signoff/pending` is empty.
+
+Open for release 1.1, from run 17:
+
+- The 1.1 block has not passed the route gate yet, so detailed routing,
+  the ECO stage, sign-off and every own check of the routed block have not
+  run on it, and the flow's time and peak memory to the GDS are not known.
+- The clock window swaps still run after detailed routing, where they
+  closed the core window by 27 ps in release 1.0, so hold met at the global
+  route can open again; they are to move ahead of the global-route hold
+  repair.
+- The hold margins at the global route rest on the drift figures of runs 9
+  to 13 and on run 17a's comparison with run 11's sign-off; the drift of the
+  lane inputs from the global route to sign-off's extraction is not
+  measured (`make hold-drift` on a routed block).
+- On the placement estimate the worst clock-tree pin reads 76.4 ps against
+  the 80 ps limit, less margin than the 6.9 to 11.3 ps that one release 1.0
+  tree pin rose by from the estimate to the extracted wires, and the core
+  mean reads 390.1 ps (335 to 365 ps is judged on extracted wires).
+- The tree stage takes 37 minutes with the typical corner loaded, against
+  16 in run 13.
+- The reconciliation of sign-off's clock_skew figure, the worst-path
+  excerpts of each mode and the release run's database checksums wait for
+  the 1.1 release run.
 
 ## Use
 
@@ -191,7 +240,7 @@ Verilator, Icarus Verilog, KLayout, jq and Python 3 with NumPy.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement |
 | `make cts route final` | clock tree, routing, fill, the ECO stage (clock window swaps, then swaps of cells of the same footprint for the last hold misses in shift and func, with no cell added and no wire changed; `FLOW_ECO=0` leaves it out) and GDS |
-| `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, long-window run, scan shift, Gray-bus table, restart table, clock report, clock-pin slew, utilization and SLVT share, hand-off views), with a drop map of each rail; summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
+| `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, long-window run, scan shift, Gray-bus table, restart table, clock report, clock-tree slew against the SDCs' limit, utilization and SLVT share, spare cells, hand-off views), with a drop map of each rail; summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
 | `signoff run signoff/ashtabula.toml --release --out build/signoff/release` | the release bars on the built block, nothing open; a run of its own, since the command takes `--record` and `--release` only apart |
 | `make handoff` | hand-off views in `build/handoff` from the routed block and sign-off's parasitics, each read back |
 | `make long-window` | the bench's long-window run on the RTL (a window of 65,600 samples); `make long-window-demo` must see it fail on a mutated RTL copy |

@@ -165,9 +165,15 @@ cells.
 The third attempt (commit f5489fd) passed the point where the second had
 stopped: global routing again had no overflow, and repair_design took
 24 minutes for 228 slew violations, 2 capacitance violations and 1,473 long
-wires (2,268 buffers, 170 cells resized). Its setup and hold repairs were
-still running when the session had to land, so its hold figures, its
-route shift session and the route gate are not in this record.
+wires (2,268 buffers, 170 cells resized). The setup repair left +0.8 ps on
+the global route's parasitics. The hold repair took 29 minutes, placed
+2,407 buffers for 2,291 endpoints and stopped again at the same endpoint in
+combiner column 4 at -11.6 ps (``RSZ-0064``). The stage ended with its
+database after 1 hour 5 minutes at a peak of 4.9 GB, with no overlap, so
+no spare flop was resized. Its route shift session was running when the
+session had to land, so its figures and the route gate's are not in this
+record; by the repair's own figure the gate would refuse the block in func
+mode.
 
 5. Route gate
 =============

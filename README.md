@@ -65,8 +65,9 @@ keeps detailed routing from starting until hold is met there in both modes
 at SS, TT and FF. The global-route stage of the 1.1 block stopped twice on
 the spare flops (a resized spare flop, then a dont-touch mark that the
 resizer cannot buffer around); the fix is in commit f5489fd, and its run
-passed repair_design but had not finished the stage's hold repair when the
-session ended. Detailed routing, the ECO stage and sign-off of the 1.1 block
+finished the global-route stage with no overflow and setup at +0.8 ps there,
+but left one functional endpoint in combiner column 4 at -11.6 ps of hold,
+which the repair could not mend and which the route gate would refuse. Detailed routing, the ECO stage and sign-off of the 1.1 block
 have not run.
 
 | Target | Required | Measured | Source |

@@ -204,6 +204,14 @@ export ROUTE_HOLD_MAX_PASSES   = 20
 export ROUTE_SHIFT_HOLD_SLACK_MARGIN = 10
 export ROUTE_SHIFT_HOLD_INPUT_MARGIN = 15
 
+# Clock nets are repaired again right after global routing, on its wires
+# (flow/route_clock_slew.tcl), to the SDC's clock-path limit less this many
+# percent. On run 17b's global route a core tree net read 127.8 ps at SS
+# where the tree stage's estimate gave 53.7 ps. Release 1.0's global route
+# read its worst extracted clock pin 12% high (125.7 ps against 112.1 ps at
+# SS); 5% covers pins where the global route might read low.
+export ROUTE_CLOCK_SLEW_MARGIN = 5
+
 # Slew repair after global routing also buffers any net longer than this.
 # In run 10 a read register (SDFHx1) drove 76 um across a macro bank and
 # read 0.3304 ns of slew at the slow corner against 0.32 ns.

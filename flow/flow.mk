@@ -66,14 +66,15 @@ $(flow_stamps)/place: flow-inputs
 $(flow_stamps)/cts: flow-inputs
 	$(call flow_stamp,$(flow_dir)/pre_cts.tcl $(flow_dir)/post_cts.tcl \
 	    $(flow_dir)/join_sram_clocks.tcl $(flow_dir)/split_long_leaves.tcl \
-	    $(flow_dir)/repair_clock_slew.tcl \
-	    $(flow_dir)/scan/order_by_leaf.tcl \
+	    $(flow_dir)/repair_clock_slew.tcl $(flow_dir)/clock_slew_procs.tcl \
+	    $(flow_dir)/hold_leftovers.tcl $(flow_dir)/scan/order_by_leaf.tcl \
 	    $(flow_dir)/balance_gated_branches.tcl $(flow_dir)/shift_hold.tcl \
 	    $(flow_dir)/hold_reference.tcl $(flow_dir)/hold_liberty.tcl \
 	    $(flow_root)/constraints/ashtabula_shift.sdc,Routing)
 
 $(flow_stamps)/route: flow-inputs
 	$(call flow_stamp,$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(flow_dir)/pre_global_route.tcl \
+	    $(flow_dir)/route_clock_slew.tcl $(flow_dir)/clock_slew_procs.tcl $(flow_dir)/hold_leftovers.tcl \
 	    $(flow_dir)/shift_hold.tcl $(flow_dir)/hold_reference.tcl $(flow_dir)/hold_liberty.tcl \
 	    $(flow_root)/constraints/ashtabula_shift.sdc,Final)
 

@@ -28,12 +28,20 @@ proc ::repair_timing_helper {args} {
 
     ::flow_repair_timing_helper -setup {*}$args
     ::flow_repair_timing_helper -hold -max_passes $::env(ROUTE_HOLD_MAX_PASSES) {*}$args
+
+    # Endpoints that the repair left under half its margin get a buffer each
+    source $::env(PROJECT_ROOT)/flow/hold_leftovers.tcl
+    mend_hold_leftovers global_route BUFx2_ASAP7_75t_R 3 [expr {$::env(ROUTE_HOLD_SLACK_MARGIN) / 2.0}]
 }
 
 # Long wires are buffered whatever their estimated slew, since a weak driver
 # on a long net over a macro read 30% more slew extracted than estimated
+#
+# Clock nets over the slew target on the global route's wires are repaired
+# first (flow/route_clock_slew.tcl), before any other repair reads the tree
 rename ::repair_design_helper ::flow_repair_design_helper
 proc ::repair_design_helper {} {
+    source $::env(PROJECT_ROOT)/flow/route_clock_slew.tcl
     log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) \
         -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH)
 }

@@ -78,6 +78,11 @@ if {$routed} {
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
 }
 
+# Endpoints that the repair left under half its margin get a buffer each
+source $::env(PROJECT_ROOT)/flow/hold_leftovers.tcl
+mend_hold_leftovers [expr {$routed ? "global_route" : "placement"}] BUFx2_ASAP7_75t_R 3 \
+    [expr {$::env(${prefix}SHIFT_HOLD_SLACK_MARGIN) / 2.0}]
+
 estimate_wires $routed
 puts "Shift slack after repair, worst of all corners"
 report_worst_slack -min -digits 1

@@ -43,12 +43,16 @@ proc mend_hold_leftovers {wires cell rounds threshold} {
                       -endpoint_path_count 1 -slack_max $threshold -sort_by_slack]
         if {[llength $ends] == 0} break
 
-        # The paths are read before any change, since a timing update frees
-        # them
-        set found {}
+        # The paths are read before anything else, since a timing update
+        # (a pin's setup slack too) frees them
+        set read {}
         foreach end $ends {
-            set pin [get_property $end endpoint]
-            lappend found [list $pin [get_full_name $pin] [get_property $end slack] \
+            lappend read [list [get_property $end endpoint] [get_property $end slack]]
+        }
+        set found {}
+        foreach item $read {
+            lassign $item pin slack
+            lappend found [list $pin [get_full_name $pin] $slack \
                                [get_property $pin is_port] [get_property $pin slack_max]]
         }
 

@@ -37,6 +37,12 @@ set ::slew_rounds 3
 # to the tree stage.
 set ::slew_resize 1
 
+# Fewest loads of a net whose driver is copied. On the global route a net
+# of three loads, one of them 77 um from the driver, read 86.2 ps at SS
+# after the route stage's repair (run 18), so the route stage copies the
+# drivers of nets of two loads and more.
+set ::slew_clone_least 4
+
 # Hooks are sourced inside a procedure, so the procedures below read these
 # as globals
 set block    [ord::get_db_block]
@@ -253,7 +259,7 @@ proc clone_slow_drivers {target} {
     update_estimate
     foreach item [slow_tree_nets $target] {
         lassign $item net driver loads worst
-        if {[llength $loads] < 4} continue
+        if {[llength $loads] < $::slew_clone_least} continue
         set driver_inst [$driver getInst]
         set input_net [[$driver_inst findITerm A] getNet]
         set input_before [worst_load_slew $input_net]

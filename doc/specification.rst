@@ -955,6 +955,16 @@ since a macro clock pin loads its gate with 25 fF. The root padding buffers
 stand halfway along the wire from the port, so that no port drives the whole
 distance to its tree.
 
+The placement estimate reads every clock wire as M5 along a Steiner tree of
+its pins, and the global router takes other paths: on run 17b's tree a
+leaf-level net of nine loads over 104 um read 53.7 ps on the estimate and
+127.8 ps at SS on its global route. So the moves and driver copies run once
+more right after global routing, on the global route's wires, with each
+changed net routed again before it is judged, against the limit less 5%
+(release 1.0's global route read its worst extracted pin 12% high). There a
+copy may take a net of two or three loads, and no cell is resized, since
+the resizer then refuses the stage's later repairs.
+
 Where a clock port's two loads are over the aim, one BUFx12 at their centre
 takes them. The near load is usually the tree builder's delay buffer for a
 small branch, which the long wire to the far load used to balance, so with

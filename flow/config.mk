@@ -29,8 +29,9 @@ export ADDITIONAL_LIBS   = $(SRAM_LIB_DIR)/fakeram_256x128.lib \
                            $(SRAM_LIB_DIR)/fakeram7_128x64.lib
 
 # The macros have a typical view only, so every corner reads it. The hold
-# sessions time the typical corner as well (flow.mk gives them CORNERS =
-# slow typical fast), since sign-off judges hold there too.
+# sessions from the global route on time the typical corner as well
+# (flow.mk gives them CORNERS = slow typical fast), since sign-off judges
+# hold there too; the tree stage times SS and FF.
 export CORNER            = WC
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -107,12 +107,15 @@ $(flow_results)/2_floorplan.odb: $(flow_results)/1_synth.odb $(flow_stamps)/floo
 $(flow_results)/3_place.odb: $(flow_results)/2_floorplan.odb $(flow_stamps)/place
 	$(flow_orfs) do-place
 
-# The tree stage, then hold repair in shift on its database. Both repair
-# hold, so they time the typical corner too.
+# The tree stage, then hold repair in shift on its database, both at SS and
+# FF. With the typical corner loaded as well, run 18's tree stage took 52
+# minutes, most of them in timing updates after each trial of the tree's
+# repairs; hold at TT is repaired and judged on the global route's wires,
+# where the stage after this one loads all three corners.
 $(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(flow_stamps)/cts
-	$(flow_orfs) CORNERS='$(flow_hold_corners)' do-cts
+	$(flow_orfs) do-cts
 	SHIFT_HOLD_STAGE=cts SHIFT_HOLD_INPUT=4_1_cts SHIFT_HOLD_OUTPUT=4_2_cts_shift \
-	    $(call flow_hold_run,$(flow_dir)/shift_hold.tcl,4_2_cts_shift) || { rm -f $@; exit 1; }
+	    $(call flow_run,$(flow_dir)/shift_hold.tcl,4_2_cts_shift) || { rm -f $@; exit 1; }
 	cp $(flow_results)/4_2_cts_shift.odb $@
 
 # Global routing with its hold repair, hold repair in shift on its wires,
@@ -177,8 +180,8 @@ $(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
 # Both run in the flow's environment, which holds its settings and corners
 flow_run = $(flow_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-# Hold sessions time the typical corner as well, since sign-off judges hold
-# there too
+# Hold sessions on the global route's wires and after detailed routing time
+# the typical corner as well, since sign-off judges hold there too
 flow_hold_corners := slow typical fast
 flow_hold_run = $(flow_orfs) CORNERS='$(flow_hold_corners)' run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
@@ -246,18 +249,25 @@ hold_slacks_log         = hold_slacks_$(notdir $(HOLD_SLACKS_OUT))
 route-gate:
 	$(call flow_route_gate,$(flow_work)/route_gate_$(basename $(notdir $(ROUTE_GATE_DB))).log)
 
+# The three corners of a mode run side by side, one session each
 hold-slacks:
 	@for mode in func shift; do \
+	    pids=; \
 	    for corner in SS:slow TT:typical FF:fast; do \
 	        HOLD_SLACKS_DB=$(HOLD_SLACKS_DB) HOLD_SLACKS_MODE=$$mode HOLD_SLACKS_CORNER=$${corner%%:*} \
 	        HOLD_SLACKS_PARASITICS=$(HOLD_SLACKS_PARASITICS) HOLD_SLACKS_REFERENCE=$(HOLD_SLACKS_REFERENCE) \
 	        HOLD_SLACKS_BELOW=$(HOLD_SLACKS_BELOW) HOLD_SLACKS_OUT=$(HOLD_SLACKS_OUT) \
 	            $(flow_orfs) CORNERS=$${corner##*:} run RUN_SCRIPT=$(flow_root)/scripts/hold_slacks.tcl \
-	            RUN_LOG_NAME_STEM=$(hold_slacks_log)_$${mode}_$${corner%%:*} > /dev/null; status=$$?; \
-	        log=$(flow_work)/logs/asap7/ashtabula/base/$(hold_slacks_log)_$${mode}_$${corner%%:*}.log; \
-	        if [ $$status -ne 0 ]; then tail -5 $$log; exit 1; fi; \
-	        grep -a -h '^HOLD-SLACKS' $$log; \
+	            RUN_LOG_NAME_STEM=$(hold_slacks_log)_$${mode}_$${corner%%:*} > /dev/null & \
+	        pids="$$pids $$!"; \
 	    done; \
+	    failed=0; \
+	    for pid in $$pids; do wait $$pid || failed=1; done; \
+	    for corner in SS TT FF; do \
+	        log=$(flow_work)/logs/asap7/ashtabula/base/$(hold_slacks_log)_$${mode}_$$corner.log; \
+	        if [ $$failed -ne 0 ]; then tail -5 $$log; else grep -a -h '^HOLD-SLACKS' $$log; fi; \
+	    done; \
+	    if [ $$failed -ne 0 ]; then exit 1; fi; \
 	done
 
 # Drift of each endpoint's hold slack from one set of tables to another

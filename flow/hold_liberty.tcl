@@ -24,10 +24,14 @@ proc hold_liberty_view {file} {
     if {[regsub -all $pattern $text {\1} mended] == 0} {
         return $file
     }
+    # Written under a name of this process and then renamed, so that
+    # sessions running side by side never read a half-written copy
     set copy $liberty_copies/[file tail $file]
-    set handle [open $copy w]
+    set partial $copy.[pid]
+    set handle [open $partial w]
     puts -nonewline $handle $mended
     close $handle
+    file rename -force $partial $copy
     return $copy
 }
 

@@ -231,7 +231,10 @@ export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 export ECO_CLOCK_NAMES         = core_clk lane0_clk lane1_clk lane2_clk lane3_clk
 export ECO_CLOCK_WINDOW        = 74
 export ECO_CLOCK_SETUP_RESERVE = 10
-export ECO_CLOCK_ROUNDS        = 6
+# Run 18's routed block started at a window of 122.1 ps on the flow's
+# extraction and met the target in the seventh round (72.5 ps); with six
+# rounds it stopped at 75.2 ps. The rounds end once the target is met.
+export ECO_CLOCK_ROUNDS        = 10
 
 # Last hold misses (flow/eco/eco_hold_swap.tcl, shift then func): cells of
 # each path under the margin in sign-off's slacks take a slower master of

@@ -18,6 +18,13 @@ read_db $::env(RESULTS_DIR)/$::env(SHIFT_HOLD_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# The flow's dont-use list, which a stage's own script sets and a session
+# read from a database does not. Without it, run 18's shift sessions placed
+# 736 HB4xp67 delay cells of about 120 ps, and one of them, on a path that
+# the func mode shares, left func setup 27.3 ps short at SS on the routed
+# block.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set routed [expr {$::env(SHIFT_HOLD_STAGE) eq "route"}]
 set prefix [expr {$routed ? "ROUTE_" : ""}]
 if {$routed && ![grt::have_routes]} {

@@ -31,6 +31,7 @@ Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  
 15   6d75e9a  sign-off (faults)  +7.8      0.0        +2.5       0         0    89,355   13,249
 16   6d75e9a  rebuild (ECO)      +7.8      n/a        +2.5       0         0    89,355   13,249
 17   a912d09  global route       -1.0      -1.0       -4.3       0         n/a  90,891   13,425
+18   6de7182  ECO (stopped)      -27.3     -123.6     -8.6       0         0    90,891   13,425
 ===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
@@ -47,7 +48,11 @@ slack run, and its sign-off run was stopped before a verdict. Run 17 is the
 first run of release 1.1's changes, stopped at the global route (its global
 route stage stopped twice, see its record); its timing is the tree stage's
 repair on the placement estimate, worst of SS, TT and FF, and its cells
-include the 1,536 spare cells (176.4 um2 as synthesized). Overflow is the global router's, where it was run on the
+include the 1,536 spare cells (176.4 um2 as synthesized). Run 18 is a
+development run of release 1.1's flow, started by hand from run 17b's
+placed block (tree stage of 0d0720b, route and final stages of 6de7182);
+its timing is sign-off's slack run on the routed block after the clock
+window ECO, and its final stage stopped at the shift swap step. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records
@@ -76,4 +81,5 @@ Run  Record
 15   run15_project_faults.rst
 16   run16_rebuild.rst
 17   run17_release11_at_global_route.rst
+18   run18_route_stage_clock_and_hold.rst
 ===  ======================================

@@ -52,23 +52,25 @@ Release 1.1 is in progress on main and is not signed off: every figure in
 the following table is still release 1.0's, from the run the row names. Since
 1.0 the block carries 48 clusters of spare cells (1,536 cells, 1.64% of the
 placed cells) fixed by a stated rule before the clock tree, both SDCs limit
-clock-path transition to 80 ps with a repair in the tree stage, and the
-flow's hold sessions time every input from the worst reference that sign-off
-can choose at SS, TT and FF, so that the ECO stage after detailed routing
-only swaps cells of the same footprint and detailed routing runs once. Run
-17 (record in `runs/run17_release11_at_global_route.rst`) judged these
-changes up to the global route from commit a912d09 on. The spare cells
-pass their check on the placed block (every cell within 23.73 um of a
-cluster, 30 um allowed), the new hold timing reproduces release 1.0's
-sign-off misses at the global route within about 5 ps, and a route gate now
-keeps detailed routing from starting until hold is met there in both modes
-at SS, TT and FF. The global-route stage of the 1.1 block stopped twice on
-the spare flops (a resized spare flop, then a dont-touch mark that the
-resizer cannot buffer around); the fix is in commit f5489fd, and its run
-finished the global-route stage with no overflow and setup at +0.8 ps there,
-but left one functional endpoint in combiner column 4 at -11.6 ps of hold,
-which the repair could not mend and which the route gate would refuse. Detailed routing, the ECO stage and sign-off of the 1.1 block
-have not run.
+clock-path transition to 80 ps with a repair in the tree stage and again on
+the global route's wires, and the flow's hold sessions time every input from
+the worst reference that sign-off can choose at SS, TT and FF, so that the
+ECO stage after detailed routing only swaps cells of the same footprint and
+detailed routing runs once. Run 17 (record in
+`runs/run17_release11_at_global_route.rst`) judged these changes up to the
+global route. Run 18 (record in `runs/run18_route_stage_clock_and_hold.rst`),
+a development run started by hand from run 17b's placed block with the tree
+stage of 0d0720b and the route and final stages of 6de7182, is the first 1.1
+block through the route gate and detailed routing: the clock nets were
+repaired again on the global route's wires (one pin left over 80 ps there,
+86.2 ps at SS), the endpoints that hold repair left got a buffer each, the
+gate passed in both modes at SS, TT and FF (worst +9.4 ps at FF), and
+detailed routing ran once, to 0 violations in 1 hour 35 minutes at
+41.5 GB. Its clock window ECO needed seven rounds (core window 122.1 to
+72.5 ps on the flow's extraction); sign-off's slack run on that block then
+missed func setup and hold in both modes, and the final stage stopped at its
+swap step (open items below). The release run, a `make signoff` from a clean checkout of the
+release commit, has not been made.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -205,28 +207,36 @@ by a project fault is only the APB ready output; the four-state
 simulation's own demonstration covers the report valid output.
 `signoff/pending` is empty.
 
-Open for release 1.1, from run 17:
+Open for release 1.1, from runs 17 and 18:
 
-- The 1.1 block has not passed the route gate yet, so detailed routing,
-  the ECO stage, sign-off and every own check of the routed block have not
-  run on it, and the flow's time and peak memory to the GDS are not known.
-- The clock window swaps still run after detailed routing, where they
-  closed the core window by 27 ps in release 1.0, so hold met at the global
-  route can open again; they are to move ahead of the global-route hold
-  repair.
-- The hold margins at the global route rest on the drift figures of runs 9
-  to 13 and on run 17a's comparison with run 11's sign-off; the drift of the
-  lane inputs from the global route to sign-off's extraction is not
-  measured (`make hold-drift` on a routed block).
-- On the placement estimate the worst clock-tree pin reads 76.4 ps against
-  the 80 ps limit, less margin than the 6.9 to 11.3 ps that one release 1.0
-  tree pin rose by from the estimate to the extracted wires, and the core
-  mean reads 390.1 ps (335 to 365 ps is judged on extracted wires).
-- The tree stage takes 37 minutes with the typical corner loaded, against
-  16 in run 13.
-- The reconciliation of sign-off's clock_skew figure, the worst-path
-  excerpts of each mode and the release run's database checksums wait for
-  the 1.1 release run.
+- Run 18's routed block misses sign-off's slack: func setup -27.3 ps at SS
+  (11 endpoints) through an HB4xp67 delay cell that a shift session placed
+  from outside the dont-use list (fixed in 0da7302, not yet run), and hold
+  -8.6 ps at FF in both modes (8 endpoints) after the clock window ECO;
+  the swap step left one scan hop 0.3 ps short and stopped the stage.
+- The clock window ECO still runs after detailed routing, and on run 18 it
+  started from a core window of 122.1 ps on the flow's extraction (98.5 ps
+  in release 1.0), needed seven rounds and 137 swaps, and opened hold on
+  scan hops by up to 24 ps after the route gate had judged it. It is to
+  move ahead of the global-route hold repair, and the cause of the wider
+  window is to be found.
+- One clock pin read 86.2 ps at SS on run 18's global route after the
+  route stage's repair (a net of three loads); commit 7168179 lets that
+  repair copy its driver, not yet run. The own clock-slew and clock-report
+  checks, pointed at run 18's slack run, stopped on 1,280 tree nets without
+  parasitics (names that hold a slash); not yet diagnosed, so the 1.1 block
+  has no clock-slew figure on extraction.
+- The core tree's mean arrival reads 390.0 ps at SS on the tree stage's
+  estimate, with no root padding (335 to 365 ps is judged on extracted
+  wires).
+- The flow's time: run 18's stages took 52 minutes (tree, with TT loaded;
+  commit f0f8f82 drops TT there, not yet run), 72 (global route), 104
+  (detailed routing and fill, once, 41.5 GB); a clean `make signoff` of
+  1.1 has not run, so its time and peak memory are not known.
+- Utilization, SLVT share, power and drop of the 1.1 block, the
+  reconciliation of sign-off's clock_skew figure, the worst-path excerpts
+  of each mode and the release run's database checksums wait for a block
+  that passes sign-off.
 
 ## Use
 

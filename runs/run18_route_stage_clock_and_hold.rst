@@ -123,6 +123,26 @@ seven passes took the violations from 29,221 after the first to 3,418,
 stage with fill 1 hour 43 minutes, at a peak of 41.5 GB (run 13: 85
 minutes at 40.0 GB, then 77 minutes again for the hold ECO's second route).
 
+On the routed block (``5_route.odb``, before the ECO stage), ``make
+hold-buffers`` and ``make utilization`` read::
+
+   functional path                                                 3652
+   scan hop between clock leaves                                   1669
+   input port                                                       213
+   functional path and scan hop between clock leaves                208
+   SRAM macro pin and functional path                               179
+   SRAM macro pin                                                    42
+   scan hop within one clock leaf                                     2
+   functional path and scan hop within one clock leaf                 1
+   total                                                           5966
+   of these placed after detailed routing                             0
+
+   pass  SLVT 23722 of 104834 cells, 22.6%, at most 32%
+   info  utilization 62.0% (standard cells, taps and macros over the core)
+
+against release 1.0's 5,751 hold buffers, 102,769 placed cells, 23.3% SLVT
+and 61.4% routed utilization (run 13).
+
 5. Final stage
 ==============
 

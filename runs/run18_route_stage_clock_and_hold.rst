@@ -255,8 +255,13 @@ run's layout and SPEFs, both stopped with ``CHECK FAIL: 1280 loaded nets
 have no parasitics in the SPEF``, the first being the tree nets whose names
 hold a slash (``clkbuf_0_correlator\/accumulate_clk/Y``), which the SPEF
 writes as ``clknet_0_correlator/accumulate_clk`` under its ``|`` divider.
-Why the checks do not find them was not found in this session, so the 1.1
-block has no clock-slew or clock-window figure on sign-off's extraction.
+Sign-off's layout names that net ``clknet_0_correlator/accumulate_clk``
+and the flow's database ``clknet_0_correlator\/accumulate_clk``; the check
+stopped the same way with either database. Why the names do not meet was
+not found in this session, so the 1.1 block has no clock-slew or
+clock-window figure on sign-off's extraction, and ``make signoff``, which
+runs both checks on sign-off's layout and SPEFs, would stop on them too
+unless this is settled.
 The flow's time to the GDS is therefore not known; the stages that
 ran took 52 minutes (tree), 2 (tree shift session), 72 (global route), 3
 (route shift session), 10 (route gate, sequential; 2.6 side by side) and

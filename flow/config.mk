@@ -172,6 +172,18 @@ export ASHTABULA_SHIFT_SDC     = $(PROJECT_ROOT)/constraints/ashtabula_shift.sdc
 export SHIFT_HOLD_SLACK_MARGIN = 5
 export SHIFT_HOLD_INPUT_MARGIN = 35
 
+# Clock window repair at the end of the tree stage (flow/tree_clock_window.tcl),
+# ahead of the shift session: tree cells swapped between threshold variants
+# on the tree stage's estimate until each balanced tree's sinks lie within
+# this many ps at SS, in at most TREE_CLOCK_ROUNDS rounds, with the clock ECO's
+# setup reserve. Run 18's core tree read 128.2 ps there and 122.1 ps on the
+# final report's extraction; 70 ps leaves the ECO after detailed routing
+# about 4 ps for that step before its own 74 ps target.
+export TREE_CLOCK_NAMES          = core_clk lane0_clk lane1_clk lane2_clk lane3_clk
+export TREE_CLOCK_WINDOW         = 70
+export TREE_CLOCK_SETUP_RESERVE  = 10
+export TREE_CLOCK_ROUNDS         = 10
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -235,6 +247,16 @@ export ECO_CLOCK_SETUP_RESERVE = 10
 # extraction and met the target in the seventh round (72.5 ps); with six
 # rounds it stopped at 75.2 ps. The rounds end once the target is met.
 export ECO_CLOCK_ROUNDS        = 10
+# The ECO comes after the last hold repair, so the registers below a swap
+# keep this much hold slack beyond the step (ps) while the window allows;
+# where that guard alone stops the ECO (run 18's block: at 91.8 ps), the
+# rounds go on without it (ECO_CLOCK_HOLD_FALLBACK = 1) and the swap step
+# mends the misses left. A swap to a slower variant may not leave a load
+# pin over the SDC's clock-path limit less ECO_CLOCK_SLEW_MARGIN percent
+# (run 18: 92.7 ps at SS after such swaps).
+export ECO_CLOCK_HOLD_RESERVE  = 0
+export ECO_CLOCK_HOLD_FALLBACK = 1
+export ECO_CLOCK_SLEW_MARGIN   = 5
 
 # Last hold misses (flow/eco/eco_hold_swap.tcl, shift then func): cells of
 # each path under the margin in sign-off's slacks take a slower master of

@@ -70,6 +70,7 @@ $(flow_stamps)/cts: flow-inputs
 	    $(flow_dir)/hold_leftovers.tcl $(flow_dir)/scan/order_by_leaf.tcl \
 	    $(flow_dir)/balance_gated_branches.tcl $(flow_dir)/shift_hold.tcl \
 	    $(flow_dir)/hold_reference.tcl $(flow_dir)/hold_liberty.tcl \
+	    $(flow_dir)/tree_clock_window.tcl $(flow_dir)/clock_window_procs.tcl \
 	    $(flow_root)/constraints/ashtabula_shift.sdc,Routing)
 
 $(flow_stamps)/route: flow-inputs
@@ -80,6 +81,7 @@ $(flow_stamps)/route: flow-inputs
 
 $(flow_stamps)/final: flow-inputs
 	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl $(flow_dir)/eco/eco_clock.tcl \
+	    $(flow_dir)/clock_window_procs.tcl $(flow_dir)/clock_slew_procs.tcl \
 	    $(flow_dir)/eco/eco_hold_swap.tcl $(flow_dir)/hold_liberty.tcl,)
 
 # ----------------------------------------------------------------------------
@@ -107,14 +109,17 @@ $(flow_results)/2_floorplan.odb: $(flow_results)/1_synth.odb $(flow_stamps)/floo
 $(flow_results)/3_place.odb: $(flow_results)/2_floorplan.odb $(flow_stamps)/place
 	$(flow_orfs) do-place
 
-# The tree stage, then hold repair in shift on its database, both at SS and
-# FF. With the typical corner loaded as well, run 18's tree stage took 52
-# minutes, most of them in timing updates after each trial of the tree's
-# repairs; hold at TT is repaired and judged on the global route's wires,
-# where the stage after this one loads all three corners.
+# The tree stage, the clock window repair on its estimate, then hold repair
+# in shift on its database, all at SS and FF. With the typical corner loaded
+# as well, run 18's tree stage took 52 minutes, most of them in timing
+# updates after each trial of the tree's repairs; hold at TT is repaired and
+# judged on the global route's wires, where the stage after this one loads
+# all three corners.
 $(flow_results)/4_cts.odb: $(flow_results)/3_place.odb $(flow_stamps)/cts
 	$(flow_orfs) do-cts
-	SHIFT_HOLD_STAGE=cts SHIFT_HOLD_INPUT=4_1_cts SHIFT_HOLD_OUTPUT=4_2_cts_shift \
+	TREE_WINDOW_INPUT=4_1_cts TREE_WINDOW_OUTPUT=4_1_1_clock \
+	    $(call flow_run,$(flow_dir)/tree_clock_window.tcl,4_1_1_clock) || { rm -f $@; exit 1; }
+	SHIFT_HOLD_STAGE=cts SHIFT_HOLD_INPUT=4_1_1_clock SHIFT_HOLD_OUTPUT=4_2_cts_shift \
 	    $(call flow_run,$(flow_dir)/shift_hold.tcl,4_2_cts_shift) || { rm -f $@; exit 1; }
 	cp $(flow_results)/4_2_cts_shift.odb $@
 

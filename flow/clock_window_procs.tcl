@@ -1,0 +1,364 @@
+# ============================================================================
+# clock_window_procs.tcl - clock window repair by threshold swaps of tree cells
+# ============================================================================
+#
+# Procedures of the clock window repair, sourced by the tree stage's session
+# (flow/tree_clock_window.tcl, on the placement estimate) and by the final
+# stage's clock window ECO (flow/eco/eco_clock.tcl, on the final report's
+# extraction).
+#
+# The specification allows each core and lane tree 80 ps between its
+# earliest and latest sink at the slow corner. A cell's low, regular and
+# super-low threshold variants share one layout of pins, so the tree's
+# buffers and clock gates are swapped between them: a tree cell that feeds
+# only late sinks goes one step faster, one that feeds only early sinks one
+# step slower. Each swap moves every sink below the cell by about the same
+# amount, so a cell is taken only where none of its sinks would leave the
+# window on the other side, and only where the registers whose timing the
+# move spends keep their reserves. No wire changes.
+#
+# Guards, each a lesson of a run:
+#   setup   the registers below keep ::window_setup_reserve of setup slack
+#           on the side the move spends (release 1.0)
+#   hold    with ::window_hold_reserve set, the same for hold slack. Run 18's
+#           ECO after detailed routing moved the core tree's tails by up to
+#           50 ps and left scan hops 8.6 ps short of hold at FF, which the
+#           swap step after it could not all mend. On that block the guard
+#           alone stopped the ECO at 91.8 ps (471 cells refused), so with
+#           ::window_hold_fallback set the rounds then go on without it.
+#   slew    a cell taken one step slower drives its net more weakly. In run
+#           18 two pins below such swaps read 92.7 and 90.7 ps at SS on
+#           sign-off's extraction, over the 80 ps clock-path limit; a swap
+#           that leaves a load pin over ::window_slew_target is undone.
+#   step    a swap that moves a sink past the window on the other side is
+#           undone, and a round that widens the window is undone whole; an
+#           undone cell is not taken again. On run 18's global route the
+#           ECO without this went from 124.3 to 91.7 ps in five rounds and
+#           back to 111.2 ps in the sixth.
+#
+# The caller sets ::window_target, ::window_setup_reserve,
+# ::window_hold_reserve ("" for no hold guard), ::window_hold_fallback (0 or
+# 1), ::window_slew_target,
+# ::window_rounds, and ::window_refresh, a command run after each batch of
+# swaps so that the timer reads the new cells (the placement estimate loses
+# a resized cell's wires; extracted parasitics stay).
+
+set ::window_flavours {R L SL}
+set ::window_step_estimate 8.0
+
+proc window_flavour_of {master} {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+        return [list $stem $flavour]
+    }
+    return {}
+}
+
+# The variant one step faster (+1) or slower (-1), or "" at the end
+proc window_neighbour_master {master direction} {
+    set parts [window_flavour_of $master]
+    if {[llength $parts] == 0} {
+        return ""
+    }
+    lassign $parts stem flavour
+    set index [expr {[lsearch $::window_flavours $flavour] + $direction}]
+    if {$index < 0 || $index >= [llength $::window_flavours]} {
+        return ""
+    }
+    set name $stem[lindex $::window_flavours $index]
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return ""
+    }
+    return $name
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+# Clock arrival at a register clock pin at the slow corner, midpoint of early
+# and late, in ps; "" where the clock does not reach it
+proc window_arrival_of {pin clock} {
+    utl::redirectStringBegin
+    report_arrival -scene slow -digits 3 $pin
+    set output [utl::redirectStringEnd]
+    foreach line [split $output "\n"] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {![regexp {^\((\S+) ([v^])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> name edge rise_early rise_late]} {
+            error "clock window repair cannot read this report_arrival line: $line"
+        }
+        if {$name eq $clock && $edge eq "^" && $rise_early ne "---"} {
+            return [expr {($rise_early + $rise_late) / 2.0 * 1.0}]
+        }
+    }
+    return ""
+}
+
+# The sinks of a clock with their arrival, {pin_name arrival}
+proc window_clock_arrivals {clock} {
+    set result [dict create]
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock"] {
+        set time [window_arrival_of $pin $clock]
+        if {$time ne ""} {
+            dict set result [get_full_name $pin] $time
+        }
+    }
+    return $result
+}
+
+# {earliest latest window 1%-point 99%-point}
+proc window_of {arrivals} {
+    set values [lsort -real [dict values $arrivals]]
+    set count [llength $values]
+    set low  [lindex $values 0]
+    set high [lindex $values end]
+    set q01  [lindex $values [expr {int(0.01 * $count)}]]
+    set q99  [lindex $values [expr {min($count - 1, int(0.99 * $count))}]]
+    return [list $low $high [expr {$high - $low}] $q01 $q99]
+}
+
+# ----------------------------------------------------------------------------
+# Tree cells above each sink
+# ----------------------------------------------------------------------------
+# Buffers, inverters and clock gates from the sink up to the port, nearest
+# first, as database instances
+proc window_tree_path {pin_name} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|ICG|CKINV)} $master]} break
+        lappend path $inst
+        set next "NULL"
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal]} continue
+            if {[[$input getMTerm] getName] in {A CLK}} {
+                set next [$input getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return $path
+}
+
+# Worst slack of one kind at a register's data inputs (what a later clock
+# spends on hold and an earlier one on setup) or at its outputs (the
+# reverse), in the timer's units (ps for ASAP7's Liberty); the clock pin
+# does not count
+proc window_register_slack {pin_name side property} {
+    set cell [get_cells -of_objects [get_pins $pin_name]]
+    set room 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == $side"] {
+        if {[get_property $pin is_register_clock]} continue
+        set slack [get_property $pin $property]
+        if {$slack eq "" || $slack eq "INF" || ![string is double -strict $slack]} continue
+        set room [expr {min($room, $slack)}]
+    }
+    return $room
+}
+
+# A faster clock (+1) spends setup at the data inputs and hold at the
+# outputs' paths; a slower one (-1) the reverse
+proc window_setup_room {pin_name direction} {
+    return [window_register_slack $pin_name [expr {$direction > 0 ? "input" : "output"}] slack_max]
+}
+
+proc window_hold_room {pin_name direction} {
+    return [window_register_slack $pin_name [expr {$direction > 0 ? "output" : "input"}] slack_min]
+}
+
+# Earliest and latest sink under a tree cell
+proc window_span_of {inst_name below arrivals} {
+    set times {}
+    foreach name [dict get $below $inst_name] {
+        lappend times [dict get $arrivals $name]
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Worst late slew at the load pins of a cell's output net, in ps
+proc window_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            foreach vertex [[get_pins [$load getName /]] vertices] {
+                foreach edge {rise fall} {
+                    set value [$vertex slew_scenes_string $edge $::window_slew_scenes max 0 3]
+                    if {[string is double -strict $value] && $value > $worst} {
+                        set worst $value
+                    }
+                }
+            }
+        }
+    }
+    return $worst
+}
+
+proc window_swap {inst_name master} {
+    replace_cell $inst_name $master
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+# Repairs one clock's window. Returns {window swaps}, swaps as
+# {clock round cell old_master new_master}.
+proc window_repair_clock {clock} {
+    array set scene_keys [list -scenes slow]
+    set ::window_slew_scenes [sta::parse_scenes_or_all scene_keys]
+
+    set hold_reserve   $::window_hold_reserve
+    set hold_fallback  $::window_hold_fallback
+    set swaps {}
+    set tried [dict create]
+    set arrivals [window_clock_arrivals $clock]
+    if {[dict size $arrivals] == 0} {
+        error "clock window repair found no sink of $clock"
+    }
+    lassign [window_of $arrivals] low high window q01 q99
+    puts [format "clock window %s before: %d sinks, %.1f to %.1f ps, window %.1f ps" \
+        $clock [dict size $arrivals] $low $high $window]
+
+    for {set round 1} {$round <= $::window_rounds && $window > $::window_target} {incr round} {
+        # The window is centred on the bulk of the sinks
+        set centre  [expr {($q01 + $q99) / 2.0}]
+        set low_to  [expr {$centre - $::window_target / 2.0}]
+        set high_to [expr {$centre + $::window_target / 2.0}]
+
+        # Sinks under each tree cell
+        set below [dict create]
+        set paths [dict create]
+        dict for {name time} $arrivals {
+            set path [window_tree_path $name]
+            dict set paths $name $path
+            foreach inst $path {
+                dict lappend below [$inst getName] $name
+            }
+        }
+        set chosen [dict create]
+        set refused [dict create setup 0 hold 0]
+        dict for {name time} $arrivals {
+            if {$time > $high_to} {
+                set direction 1
+            } elseif {$time < $low_to} {
+                set direction -1
+            } else {
+                continue
+            }
+            foreach inst [dict get $paths $name] {
+                set inst_name [$inst getName]
+                if {[dict exists $chosen $inst_name]} break
+                if {[dict exists $tried $inst_name]} continue
+                set master [[$inst getMaster] getName]
+                set new_master [window_neighbour_master $master $direction]
+                if {$new_master eq ""} continue
+                lassign [window_span_of $inst_name $below $arrivals] span_low span_high
+                # No sink below may leave the window on the other side
+                if {$direction > 0 && $span_low - $::window_step_estimate < $low_to} continue
+                if {$direction < 0 && $span_high + $::window_step_estimate > $high_to} continue
+                # The registers below keep their reserves
+                set setup_room 1e9
+                set hold_room 1e9
+                foreach sink [dict get $below $inst_name] {
+                    set setup_room [expr {min($setup_room, [window_setup_room $sink $direction])}]
+                    if {$::window_hold_reserve ne ""} {
+                        set hold_room [expr {min($hold_room, [window_hold_room $sink $direction])}]
+                    }
+                }
+                if {$setup_room < $::window_step_estimate + $::window_setup_reserve} {
+                    dict incr refused setup
+                    continue
+                }
+                if {$::window_hold_reserve ne "" && $hold_room < $::window_step_estimate + $::window_hold_reserve} {
+                    dict incr refused hold
+                    continue
+                }
+                dict set chosen $inst_name [list $inst $master $new_master $direction]
+                break
+            }
+        }
+        if {[dict size $chosen] == 0} {
+            puts [format "clock window %s round %d: no tree cell can move the tails (refused for setup %d, for hold %d)" \
+                $clock $round [dict get $refused setup] [dict get $refused hold]]
+            # With ::window_hold_fallback set, the rounds go on without the
+            # hold guard once it alone stops them, and the swap step after
+            # the ECO mends the hold misses left
+            if {$::window_hold_reserve ne "" && [dict get $refused hold] > 0 && $::window_hold_fallback} {
+                puts "clock window $clock: the hold guard alone stops the repair, the rounds go on without it"
+                set ::window_hold_reserve ""
+                set ::window_hold_fallback 0
+                continue
+            }
+            break
+        }
+        dict for {inst_name entry} $chosen {
+            lassign $entry inst master new_master direction
+            window_swap $inst_name $new_master
+        }
+        eval $::window_refresh
+        set new_arrivals [window_clock_arrivals $clock]
+
+        # Swaps that broke the slew target or moved a sink past the window
+        # on the other side are undone
+        set undone 0
+        dict for {inst_name entry} $chosen {
+            lassign $entry inst master new_master direction
+            set bad 0
+            if {$direction < 0 && [window_load_slew $inst] > $::window_slew_target} {
+                set bad 1
+            }
+            foreach sink [dict get $below $inst_name] {
+                set time [dict get $new_arrivals $sink]
+                if {($direction > 0 && $time < $low_to) || ($direction < 0 && $time > $high_to)} {
+                    set bad 1
+                    break
+                }
+            }
+            if {$bad} {
+                window_swap $inst_name $master
+                dict unset chosen $inst_name
+                dict set tried $inst_name 1
+                incr undone
+            }
+        }
+        if {$undone > 0} {
+            eval $::window_refresh
+            set new_arrivals [window_clock_arrivals $clock]
+        }
+        lassign [window_of $new_arrivals] new_low new_high new_window new_q01 new_q99
+
+        # A round that widens the window is undone whole
+        if {$new_window >= $window && [dict size $chosen] > 0} {
+            dict for {inst_name entry} $chosen {
+                lassign $entry inst master new_master direction
+                window_swap $inst_name $master
+                dict set tried $inst_name 1
+            }
+            eval $::window_refresh
+            puts [format "clock window %s round %d: %d cells swapped and %d undone gave %.1f ps, round undone" \
+                $clock $round [expr {[dict size $chosen] + $undone}] $undone $new_window]
+            set arrivals [window_clock_arrivals $clock]
+            lassign [window_of $arrivals] low high window q01 q99
+            continue
+        }
+        dict for {inst_name entry} $chosen {
+            lassign $entry inst master new_master direction
+            lappend swaps [list $clock $round $inst_name $master $new_master]
+        }
+        set arrivals $new_arrivals
+        lassign [list $new_low $new_high $new_window $new_q01 $new_q99] low high window q01 q99
+        puts [format "clock window %s round %d: %d cells swapped, %d undone, %.1f to %.1f ps, window %.1f ps" \
+            $clock $round [dict size $chosen] $undone $low $high $window]
+    }
+    set ::window_hold_reserve  $hold_reserve
+    set ::window_hold_fallback $hold_fallback
+    return [list $window $swaps]
+}

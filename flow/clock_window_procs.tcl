@@ -20,7 +20,8 @@
 # Guards, each a lesson of a run:
 #   setup   the registers below keep ::window_setup_reserve of setup slack
 #           on the side the move spends (release 1.0)
-#   hold    with ::window_hold_reserve set, the same for hold slack. Run 18's
+#   hold    with ::window_hold_reserve set, the same for hold slack, before
+#           the swap on the step's estimate and after it as timed. Run 18's
 #           ECO after detailed routing moved the core tree's tails by up to
 #           50 ps and left scan hops 8.6 ps short of hold at FF, which the
 #           swap step after it could not all mend. On that block the guard
@@ -218,7 +219,9 @@ proc window_repair_clock {clock} {
     set hold_reserve   $::window_hold_reserve
     set hold_fallback  $::window_hold_fallback
     set swaps {}
+    set undone_rounds 0
     set tried [dict create]
+    set hold_tried [dict create]
     set arrivals [window_clock_arrivals $clock]
     if {[dict size $arrivals] == 0} {
         error "clock window repair found no sink of $clock"
@@ -257,6 +260,7 @@ proc window_repair_clock {clock} {
                 set inst_name [$inst getName]
                 if {[dict exists $chosen $inst_name]} break
                 if {[dict exists $tried $inst_name]} continue
+                if {$::window_hold_reserve ne "" && [dict exists $hold_tried $inst_name]} continue
                 set master [[$inst getMaster] getName]
                 set new_master [window_neighbour_master $master $direction]
                 if {$new_master eq ""} continue
@@ -322,10 +326,28 @@ proc window_repair_clock {clock} {
                     break
                 }
             }
-            if {$bad} {
+            # With the hold guard on, the registers below must keep the
+            # reserve as timed after the swap: on run 18's block a split
+            # leaf that went one step slower moved its sinks by more than
+            # the guard's estimate and left a scan input at -8.7 ps at FF.
+            # Such a cell may be taken again once the guard is off.
+            set hold_bad 0
+            if {!$bad && $::window_hold_reserve ne ""} {
+                foreach sink [dict get $below $inst_name] {
+                    if {[window_hold_room $sink $direction] < $::window_hold_reserve} {
+                        set hold_bad 1
+                        break
+                    }
+                }
+            }
+            if {$bad || $hold_bad} {
                 window_swap $inst_name $master
                 dict unset chosen $inst_name
-                dict set tried $inst_name 1
+                if {$bad} {
+                    dict set tried $inst_name 1
+                } else {
+                    dict set hold_tried $inst_name 1
+                }
                 incr undone
             }
         }
@@ -347,8 +369,15 @@ proc window_repair_clock {clock} {
                 $clock $round [expr {[dict size $chosen] + $undone}] $undone $new_window]
             set arrivals [window_clock_arrivals $clock]
             lassign [window_of $arrivals] low high window q01 q99
+            # Run 19's tree session spent six rounds of a minute each, one
+            # cell a round, without a gain once the steps were used up
+            if {[incr undone_rounds] >= 2} {
+                puts "clock window $clock: two rounds in a row undone, the repair stops"
+                break
+            }
             continue
         }
+        set undone_rounds 0
         dict for {inst_name entry} $chosen {
             lassign $entry inst master new_master direction
             lappend swaps [list $clock $round $inst_name $master $new_master]

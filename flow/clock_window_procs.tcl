@@ -20,13 +20,14 @@
 # Guards, each a lesson of a run:
 #   setup   the registers below keep ::window_setup_reserve of setup slack
 #           on the side the move spends (release 1.0)
-#   hold    with ::window_hold_reserve set, the same for hold slack, before
-#           the swap on the step's estimate and after it as timed. Run 18's
+#   hold    the same for hold slack, before the swap on the step's
+#           estimate and after it as timed, with the first reserve of
+#           ::window_hold_reserves ("none" for no guard). Run 18's
 #           ECO after detailed routing moved the core tree's tails by up to
 #           50 ps and left scan hops 8.6 ps short of hold at FF, which the
 #           swap step after it could not all mend. On that block the guard
-#           alone stopped the ECO at 91.8 ps (471 cells refused), so with
-#           ::window_hold_fallback set the rounds then go on without it.
+#           alone stopped the ECO at 91.8 ps (471 cells refused), so the
+#           rounds then go on with the next reserve of the list.
 #   slew    a cell taken one step slower drives its net more weakly. In run
 #           18 two pins below such swaps read 92.7 and 90.7 ps at SS on
 #           sign-off's extraction, over the 80 ps clock-path limit; a swap
@@ -38,8 +39,8 @@
 #           back to 111.2 ps in the sixth.
 #
 # The caller sets ::window_target, ::window_setup_reserve,
-# ::window_hold_reserve ("" for no hold guard), ::window_hold_fallback (0 or
-# 1), ::window_slew_target,
+# ::window_hold_reserves (reserves in ps, tried in turn, "none" for no
+# hold guard), ::window_slew_target,
 # ::window_rounds, and ::window_refresh, a command run after each batch of
 # swaps so that the timer reads the new cells (the placement estimate loses
 # a resized cell's wires; extracted parasitics stay).
@@ -216,8 +217,11 @@ proc window_repair_clock {clock} {
     array set scene_keys [list -scenes slow]
     set ::window_slew_scenes [sta::parse_scenes_or_all scene_keys]
 
-    set hold_reserve   $::window_hold_reserve
-    set hold_fallback  $::window_hold_fallback
+    set reserves [lrange $::window_hold_reserves 1 end]
+    set hold_reserve [lindex $::window_hold_reserves 0]
+    if {$hold_reserve eq "none"} {
+        set hold_reserve ""
+    }
     set swaps {}
     set undone_rounds 0
     set tried [dict create]
@@ -260,7 +264,7 @@ proc window_repair_clock {clock} {
                 set inst_name [$inst getName]
                 if {[dict exists $chosen $inst_name]} break
                 if {[dict exists $tried $inst_name]} continue
-                if {$::window_hold_reserve ne "" && [dict exists $hold_tried $inst_name]} continue
+                if {$hold_reserve ne "" && [dict exists $hold_tried $inst_name]} continue
                 set master [[$inst getMaster] getName]
                 set new_master [window_neighbour_master $master $direction]
                 if {$new_master eq ""} continue
@@ -273,7 +277,7 @@ proc window_repair_clock {clock} {
                 set hold_room 1e9
                 foreach sink [dict get $below $inst_name] {
                     set setup_room [expr {min($setup_room, [window_setup_room $sink $direction])}]
-                    if {$::window_hold_reserve ne ""} {
+                    if {$hold_reserve ne ""} {
                         set hold_room [expr {min($hold_room, [window_hold_room $sink $direction])}]
                     }
                 }
@@ -281,7 +285,7 @@ proc window_repair_clock {clock} {
                     dict incr refused setup
                     continue
                 }
-                if {$::window_hold_reserve ne "" && $hold_room < $::window_step_estimate + $::window_hold_reserve} {
+                if {$hold_reserve ne "" && $hold_room < $::window_step_estimate + $hold_reserve} {
                     dict incr refused hold
                     continue
                 }
@@ -292,13 +296,17 @@ proc window_repair_clock {clock} {
         if {[dict size $chosen] == 0} {
             puts [format "clock window %s round %d: no tree cell can move the tails (refused for setup %d, for hold %d)" \
                 $clock $round [dict get $refused setup] [dict get $refused hold]]
-            # With ::window_hold_fallback set, the rounds go on without the
-            # hold guard once it alone stops them, and the swap step after
-            # the ECO mends the hold misses left
-            if {$::window_hold_reserve ne "" && [dict get $refused hold] > 0 && $::window_hold_fallback} {
-                puts "clock window $clock: the hold guard alone stops the repair, the rounds go on without it"
-                set ::window_hold_reserve ""
-                set ::window_hold_fallback 0
+            # Once the hold guard alone stops the rounds, they go on with
+            # the next reserve, and the swap step after the ECO mends the
+            # hold misses left
+            if {$hold_reserve ne "" && [dict get $refused hold] > 0 && [llength $reserves] > 0} {
+                set hold_reserve [lindex $reserves 0]
+                set reserves [lrange $reserves 1 end]
+                if {$hold_reserve eq "none"} {
+                    set hold_reserve ""
+                }
+                set hold_tried [dict create]
+                puts "clock window $clock: the hold guard alone stops the repair, the rounds go on with a hold reserve of [expr {$hold_reserve eq "" ? "none" : "$hold_reserve ps"}]"
                 continue
             }
             break
@@ -332,9 +340,9 @@ proc window_repair_clock {clock} {
             # the guard's estimate and left a scan input at -8.7 ps at FF.
             # Such a cell may be taken again once the guard is off.
             set hold_bad 0
-            if {!$bad && $::window_hold_reserve ne ""} {
+            if {!$bad && $hold_reserve ne ""} {
                 foreach sink [dict get $below $inst_name] {
-                    if {[window_hold_room $sink $direction] < $::window_hold_reserve} {
+                    if {[window_hold_room $sink $direction] < $hold_reserve} {
                         set hold_bad 1
                         break
                     }
@@ -387,7 +395,5 @@ proc window_repair_clock {clock} {
         puts [format "clock window %s round %d: %d cells swapped, %d undone, %.1f to %.1f ps, window %.1f ps" \
             $clock $round [dict size $chosen] $undone $low $high $window]
     }
-    set ::window_hold_reserve  $hold_reserve
-    set ::window_hold_fallback $hold_fallback
     return [list $window $swaps]
 }

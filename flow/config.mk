@@ -244,18 +244,19 @@ export ECO_CLOCK_NAMES         = core_clk lane0_clk lane1_clk lane2_clk lane3_cl
 export ECO_CLOCK_WINDOW        = 74
 export ECO_CLOCK_SETUP_RESERVE = 10
 # Run 18's routed block started at a window of 122.1 ps on the flow's
-# extraction and met the target in the seventh round (72.5 ps); with six
-# rounds it stopped at 75.2 ps. The rounds end once the target is met.
-export ECO_CLOCK_ROUNDS        = 10
+# extraction and met the target in the seventh round (72.5 ps) without the
+# guards below; with them, ten rounds left it at 74.9 ps. The rounds end
+# once the target is met.
+export ECO_CLOCK_ROUNDS        = 14
 # The ECO comes after the last hold repair, so the registers below a swap
-# keep this much hold slack beyond the step (ps) while the window allows;
-# where that guard alone stops the ECO (run 18's block: at 91.8 ps), the
-# rounds go on without it (ECO_CLOCK_HOLD_FALLBACK = 1) and the swap step
-# mends the misses left. A swap to a slower variant may not leave a load
-# pin over the SDC's clock-path limit less ECO_CLOCK_SLEW_MARGIN percent
-# (run 18: 92.7 ps at SS after such swaps).
-export ECO_CLOCK_HOLD_RESERVE  = 0
-export ECO_CLOCK_HOLD_FALLBACK = 1
+# keep hold slack as timed after it (ps), the first reserve of the list
+# while the window allows, the next ones where the guard alone stops the
+# ECO (run 18's block: at 91.8 ps with 0 ps; without a guard it met 72.9 ps
+# and left a scan hop at -8.7 ps at FF). The swap step mends the misses
+# left. A swap to a slower variant may not leave a load pin over the SDC's
+# clock-path limit less ECO_CLOCK_SLEW_MARGIN percent (run 18: 92.7 ps at
+# SS after such swaps).
+export ECO_CLOCK_HOLD_RESERVES = 0 -4 none
 export ECO_CLOCK_SLEW_MARGIN   = 5
 
 # Last hold misses (flow/eco/eco_hold_swap.tcl, shift then func): cells of

@@ -35,8 +35,7 @@ source $::env(PROJECT_ROOT)/flow/clock_slew_procs.tcl
 source $::env(PROJECT_ROOT)/flow/clock_window_procs.tcl
 set ::window_target        [expr {double($::env(TREE_CLOCK_WINDOW))}]
 set ::window_setup_reserve [expr {double($::env(TREE_CLOCK_SETUP_RESERVE))}]
-set ::window_hold_reserve  ""
-set ::window_hold_fallback 0
+set ::window_hold_reserves none
 set ::window_slew_target   [clock_slew_target $::env(SLEW_MARGIN)]
 set ::window_rounds        $::env(TREE_CLOCK_ROUNDS)
 set ::window_refresh       {estimate_parasitics -placement}

@@ -35,8 +35,7 @@ source $::env(PROJECT_ROOT)/flow/clock_slew_procs.tcl
 source $::env(PROJECT_ROOT)/flow/clock_window_procs.tcl
 set ::window_target        [expr {double($::env(ECO_CLOCK_WINDOW))}]
 set ::window_setup_reserve [expr {double($::env(ECO_CLOCK_SETUP_RESERVE))}]
-set ::window_hold_reserve  [expr {double($::env(ECO_CLOCK_HOLD_RESERVE))}]
-set ::window_hold_fallback $::env(ECO_CLOCK_HOLD_FALLBACK)
+set ::window_hold_reserves $::env(ECO_CLOCK_HOLD_RESERVES)
 set ::window_slew_target   [clock_slew_target $::env(ECO_CLOCK_SLEW_MARGIN)]
 set ::window_rounds        $::env(ECO_CLOCK_ROUNDS)
 set ::window_refresh       {}

@@ -202,6 +202,16 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # and with which they never missed.
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export ROUTE_HOLD_SLACK_MARGIN = 10
+
+# Every hold session on the global route's wires (the route stage's repair,
+# the shift session and the route gate) widens the constraints' clock-path
+# derates of 0.95 and 1.05 by this fraction (flow/hold_clock_derate.tcl).
+# On run 18's block, the drift of hold slack from the global route to the
+# flow's extraction at FF was at worst -15.8 ps (registers) and -23.9 ps
+# (scan hops) with the derates as they are, and -8.1 and -11.3 ps with
+# 0.05 more; 0.07 gained under 1 ps more. The hops left beyond -8 ps at
+# 0.05 (12 at FF) all had 23 ps or more of hold.
+export ROUTE_HOLD_CLOCK_DERATE = 0.05
 export ROUTE_HOLD_INPUT_MARGIN = 30
 export ROUTE_HOLD_MAX_PASSES   = 20
 

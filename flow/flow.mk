@@ -77,6 +77,7 @@ $(flow_stamps)/route: flow-inputs
 	$(call flow_stamp,$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(flow_dir)/pre_global_route.tcl \
 	    $(flow_dir)/route_clock_slew.tcl $(flow_dir)/clock_slew_procs.tcl $(flow_dir)/hold_leftovers.tcl \
 	    $(flow_dir)/shift_hold.tcl $(flow_dir)/hold_reference.tcl $(flow_dir)/hold_liberty.tcl \
+	    $(flow_dir)/hold_clock_derate.tcl $(flow_root)/scripts/hold_slacks.tcl \
 	    $(flow_root)/constraints/ashtabula_shift.sdc,Final)
 
 $(flow_stamps)/final: flow-inputs
@@ -196,7 +197,7 @@ ROUTE_GATE_DB ?= $(flow_results)/5_1_grt.odb
 
 flow_route_gate = $(MAKE) --no-print-directory -C $(flow_root) hold-slacks \
                       HOLD_SLACKS_DB=$(ROUTE_GATE_DB) HOLD_SLACKS_PARASITICS=global_route \
-                      HOLD_SLACKS_REFERENCE=worst HOLD_SLACKS_BELOW=100 \
+                      HOLD_SLACKS_REFERENCE=worst HOLD_SLACKS_BELOW=100 HOLD_SLACKS_CLOCK_DERATE=route \
                       HOLD_SLACKS_OUT=$(flow_work)/hold_slacks/route_gate > $(1) 2>&1 && \
                   grep -E '^HOLD-SLACKS (func|shift) (SS|TT|FF):' $(1) | \
                   awk '{ count++; worst = $$0; sub(/.*worst /, "", worst); sub(/ ps.*/, "", worst); \
@@ -262,6 +263,7 @@ hold-slacks:
 	        HOLD_SLACKS_DB=$(HOLD_SLACKS_DB) HOLD_SLACKS_MODE=$$mode HOLD_SLACKS_CORNER=$${corner%%:*} \
 	        HOLD_SLACKS_PARASITICS=$(HOLD_SLACKS_PARASITICS) HOLD_SLACKS_REFERENCE=$(HOLD_SLACKS_REFERENCE) \
 	        HOLD_SLACKS_BELOW=$(HOLD_SLACKS_BELOW) HOLD_SLACKS_OUT=$(HOLD_SLACKS_OUT) \
+	        HOLD_SLACKS_CLOCK_DERATE=$(HOLD_SLACKS_CLOCK_DERATE) \
 	            $(flow_orfs) CORNERS=$${corner##*:} run RUN_SCRIPT=$(flow_root)/scripts/hold_slacks.tcl \
 	            RUN_LOG_NAME_STEM=$(hold_slacks_log)_$${mode}_$${corner%%:*} > /dev/null & \
 	        pids="$$pids $$!"; \

@@ -27,11 +27,17 @@ proc ::repair_timing_helper {args} {
     }
 
     ::flow_repair_timing_helper -setup {*}$args
+
+    # Hold with the clock-path derates widened for the drift from these
+    # wires to extracted ones (flow/hold_clock_derate.tcl)
+    source $::env(PROJECT_ROOT)/flow/hold_clock_derate.tcl
+    clock_derate_widen $::env(ROUTE_HOLD_CLOCK_DERATE)
     ::flow_repair_timing_helper -hold -max_passes $::env(ROUTE_HOLD_MAX_PASSES) {*}$args
 
     # Endpoints that the repair left under half its margin get a buffer each
     source $::env(PROJECT_ROOT)/flow/hold_leftovers.tcl
     mend_hold_leftovers global_route BUFx2_ASAP7_75t_R 3 [expr {$::env(ROUTE_HOLD_SLACK_MARGIN) / 2.0}]
+    clock_derate_restore
 }
 
 # Long wires are buffered whatever their estimated slew, since a weak driver

@@ -62,6 +62,13 @@ dict for {clock ports} [referenced_inputs] {
     retime_input_references $clock $ports [expr {-$input_margin}]
 }
 
+# On the global route's wires, hold is repaired with the clock-path derates
+# widened for the drift to extracted wires (flow/hold_clock_derate.tcl)
+if {$routed} {
+    source $::env(PROJECT_ROOT)/flow/hold_clock_derate.tcl
+    clock_derate_widen $::env(ROUTE_HOLD_CLOCK_DERATE)
+}
+
 puts "Shift slack before repair, worst of all corners"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1

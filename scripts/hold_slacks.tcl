@@ -105,6 +105,18 @@ read_sdc $::env(PROJECT_ROOT)/constraints/ashtabula_$mode.sdc
 set_propagated_clock [all_clocks]
 load_parasitics
 
+# The hold sessions' wider clock-path derate on the global route's wires
+# (flow/hold_clock_derate.tcl), where HOLD_SLACKS_CLOCK_DERATE is given: a
+# fraction, or "route" for the flow's ROUTE_HOLD_CLOCK_DERATE
+if {[info exists ::env(HOLD_SLACKS_CLOCK_DERATE)] && $::env(HOLD_SLACKS_CLOCK_DERATE) ne ""} {
+    set extra $::env(HOLD_SLACKS_CLOCK_DERATE)
+    if {$extra eq "route"} {
+        set extra $::env(ROUTE_HOLD_CLOCK_DERATE)
+    }
+    source $::env(PROJECT_ROOT)/flow/hold_clock_derate.tcl
+    clock_derate_widen $extra
+}
+
 if {$spef ne ""} {
     utl::redirectStringBegin
     report_parasitic_annotation

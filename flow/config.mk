@@ -230,10 +230,14 @@ export ROUTE_SHIFT_HOLD_INPUT_MARGIN = 15
 # Clock nets are repaired again right after global routing, on its wires
 # (flow/route_clock_slew.tcl), to the SDC's clock-path limit less this many
 # percent. On run 17b's global route a core tree net read 127.8 ps at SS
-# where the tree stage's estimate gave 53.7 ps. Release 1.0's global route
-# read its worst extracted clock pin 12% high (125.7 ps against 112.1 ps at
-# SS); 5% covers pins where the global route might read low.
-export ROUTE_CLOCK_SLEW_MARGIN = 5
+# where the tree stage's estimate gave 53.7 ps. On run 18, 5,206 tree pins
+# read on its global route and on the flow's extraction of its routed block
+# (before the clock ECO): extracted over global route 0.94 at the median,
+# 1.00 at the 95% point, but up to 1.27 on the correlator's gated capture
+# and side clock nets, where two pins that read 73.2 and 77.7 ps on the
+# global route read 92.7 and 90.7 ps extracted. 22% covers that ratio
+# (62.4 ps on the global route).
+export ROUTE_CLOCK_SLEW_MARGIN = 22
 
 # Slew repair after global routing also buffers any net longer than this.
 # In run 10 a read register (SDFHx1) drove 76 um across a macro bank and

@@ -19,10 +19,10 @@
 source $::env(PROJECT_ROOT)/flow/clock_slew_procs.tcl
 
 # Target: the SDC's clock-path limit less ROUTE_CLOCK_SLEW_MARGIN percent.
-# Release 1.0's global-route block read its worst extracted pin
-# (clkbuf_leaf_7_core_clk_regs/A, 112.1 ps at SS) at 125.7 ps, so the
-# global route reads above extraction there, and the margin covers pins
-# where it might not.
+# The global route reads most clock pins above extraction (release 1.0's
+# worst extracted pin, 112.1 ps at SS, read 125.7 ps), but run 18's gated
+# capture and side clock nets read up to 27% below it; the margin covers
+# those (flow/config.mk).
 set ::slew_target [clock_slew_target $::env(ROUTE_CLOCK_SLEW_MARGIN)]
 set ::clock_slew_wires global_route
 set ::slew_resize 0

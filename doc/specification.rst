@@ -960,10 +960,12 @@ its pins, and the global router takes other paths: on run 17b's tree a
 leaf-level net of nine loads over 104 um read 53.7 ps on the estimate and
 127.8 ps at SS on its global route. So the moves and driver copies run once
 more right after global routing, on the global route's wires, with each
-changed net routed again before it is judged, against the limit less 5%
-(release 1.0's global route read its worst extracted pin 12% high). There a
-copy may take a net of two or three loads, and no cell is resized, since
-the resizer then refuses the stage's later repairs.
+changed net routed again before it is judged, against the limit less 22%.
+The global route reads most clock pins above extraction (release 1.0's
+worst extracted pin 12% high), but on run 18 the correlator's gated capture
+and side clock nets read up to 27% below it. There a copy may take a net of
+two or three loads, and no cell is resized, since the resizer then refuses
+the stage's later repairs.
 
 Where a clock port's two loads are over the aim, one BUFx12 at their centre
 takes them. The near load is usually the tree builder's delay buffer for a
@@ -981,16 +983,44 @@ tree stage into groups of at most 20 um, each behind a BUFx12 at its centre.
 The split adds one buffer stage to those leaves and to no others. In run 11
 the sinks behind it were the latest of the core tree, at 389 to 409 ps at the
 slow corner, and the correlator's gated hold and divider branches were the
-earliest, at 310 to 329 ps, so that the window read 98.5 ps. The flow's ECO
-stage closes the window on the routed block without touching a wire. A tree
-buffer or clock gate above late sinks only goes one threshold step faster, and
-one above early sinks only one step slower, in rounds on the flow's own
-extraction until the window is at most 74 ps. A cell is taken only where none
-of its sinks would leave the window on the other side and where the registers
-whose timing the move spends keep 10 ps of setup slack. In run 12 it swapped
-20 cells, 12 of them to SLVT and 8 to RVT, and the window read 71.5 ps on
-sign-off's extraction, and 72.3 ps on the final block after the hold ECO had
-routed every wire again.
+earliest, at 310 to 329 ps, so that the window read 98.5 ps. With the spare
+flops and the clock-path transition repair of release 1.1 the core window
+read 128 ps at the end of the tree stage (run 18), its latest sinks in the
+correlator's gated divisor and divider step branches behind up to four of
+the tree builder's delay buffers.
+
+The window is closed without touching a wire, twice. A tree buffer or clock
+gate above late sinks goes one threshold step faster, and one above early
+sinks one step slower, in rounds. A cell is taken only where none of its
+sinks would leave the window on the other side and where the registers
+whose timing the move spends keep 10 ps of setup slack; a swap is undone
+where it pushes a sink past the window or, for a slower variant, a load pin
+over the transition aim, and a round that widens the window is undone
+whole. The first repair runs at the end of the tree stage on the placement
+estimate, towards 70 ps, before any hold repair on the global route's
+wires (run 19: 128.4 to 92.0 ps, where the threshold steps ran out). The
+second runs on the routed block, on the flow's own extraction, until the
+window is at most 74 ps; since it comes after the last hold repair, the
+registers below a swap must also keep their hold slack as timed after it,
+with a reserve of 0 ps, then -4 ps, then none where the previous reserve
+alone stops the rounds, and the swap step mends what is left. In run 12
+(release 1.0) the second repair swapped 20 cells and the window read
+71.5 ps on sign-off's extraction.
+
+Hold is closed before detailed routing, on the global route's wires, in
+both modes at SS, TT and FF, with a margin of 10 ps, and detailed routing
+starts only when every endpoint holds there (the route gate). The global
+route reads the tree's wires slow and unevenly: on run 18 the clock reached
+the core registers 21.9 ps earlier at FF extracted (median), 6.4 to 32.5 ps
+in all, so that a pair of registers on two branches drifted apart by up to
+20 ps and a scan hop with 12.9 ps of hold on the global route read -8.7 ps
+extracted. Since the drift grows with the clock path that the two ends do
+not share, the hold sessions there time clock paths with the constraints'
+derates widened from 0.95 and 1.05 to 0.90 and 1.10; on run 18's block
+that took the worst drift of a register path from -15.8 to -8.1 ps and of
+a scan hop from -23.9 to -11.3 ps at FF, within the margin wherever the
+slack was small. After detailed routing no cell is added and no wire
+changes: the last misses take slower variants of the same footprint.
 
 The budgets that follow from these figures are given in the following table.
 

@@ -1000,7 +1000,7 @@ whole. The first repair runs at the end of the tree stage on the placement
 estimate, towards 70 ps, before any hold repair on the global route's
 wires (run 19: 128.4 to 92.0 ps, where the threshold steps ran out). The
 second runs on the routed block, on the flow's own extraction, until the
-window is at most 74 ps; since it comes after the last hold repair, the
+window is at most 78 ps; since it comes after the last hold repair, the
 registers below a swap must also keep their hold slack as timed after it,
 with a reserve of 0 ps, then -4 ps, then none where the previous reserve
 alone stops the rounds, and the swap step mends what is left. In run 12

@@ -177,8 +177,11 @@ export SHIFT_HOLD_INPUT_MARGIN = 35
 # on the tree stage's estimate until each balanced tree's sinks lie within
 # this many ps at SS, in at most TREE_CLOCK_ROUNDS rounds, with the clock ECO's
 # setup reserve. Run 18's core tree read 128.2 ps there and 122.1 ps on the
-# final report's extraction; 70 ps leaves the ECO after detailed routing
-# about 4 ps for that step before its own 74 ps target.
+# final report's extraction. On run 19 the session took the window from
+# 128.4 to 92.0 ps on the estimate, and its routed block still read
+# 114.5 ps extracted before the ECO (other branches early and late there),
+# with the core mean at 368.7 ps after the ECO, over the 365 ps target
+# (run 18, without the session: 362.3 ps); kept for the next run to judge.
 export TREE_CLOCK_NAMES          = core_clk lane0_clk lane1_clk lane2_clk lane3_clk
 export TREE_CLOCK_WINDOW         = 70
 export TREE_CLOCK_SETUP_RESERVE  = 10
@@ -252,10 +255,13 @@ export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 # Clock window ECO (flow/eco/eco_clock.tcl), ahead of the hold swaps: tree
 # cells swapped between threshold variants until each balanced tree's sinks
 # lie within the target at the slow corner (the specification's 80 ps, less
-# 6 ps for the step from the flow's extraction to sign-off's), keeping a
-# setup reserve on the registers whose timing a swap spends
+# 2 ps), keeping a setup reserve on the registers whose timing a swap
+# spends. The 6 ps once left for the step from the flow's extraction to
+# sign-off's did not show: the own clock report on sign-off's extraction
+# read the core window at 72.5 ps after run 18's ECO and 75.9 ps after run
+# 19's, the same figures as the ECO's last round on the flow's extraction.
 export ECO_CLOCK_NAMES         = core_clk lane0_clk lane1_clk lane2_clk lane3_clk
-export ECO_CLOCK_WINDOW        = 74
+export ECO_CLOCK_WINDOW        = 78
 export ECO_CLOCK_SETUP_RESERVE = 10
 # Run 18's routed block started at a window of 122.1 ps on the flow's
 # extraction and met the target in the seventh round (72.5 ps) without the

@@ -182,7 +182,11 @@ shift hold at +5.0 ps.
 The hold misses follow the clock window ECO, which moved the core tree's
 latest sinks earlier and its earliest later after the gate had judged
 hold: the scan hops of ``correlator/side_identity`` lost up to 24 ps from
-the global route to sign-off (section 6). The swap step then swapped 13
+the global route to sign-off (section 6). (Correction, from run 19's
+record, section 2: the flow's extraction of this routed block before the
+ECO already reads ``side_identity[32]/SI`` at -8.7 ps at FF, so these
+misses come from the clock's drift from the global route to extracted
+wires, not from the ECO.) The swap step then swapped 13
 cells in shift and left one endpoint 0.3 ps short::
 
    hold swap ECO shift: 13 cells swapped, 3 endpoints left under 2.0 ps

@@ -95,12 +95,110 @@ wrong on that point. Their cause is in section 5.
 3. Global route and route gate
 ==============================
 
-RUN19_ROUTE
+The route stage took 1 hour 21 minutes 46 seconds at a peak of 5.0 GB
+(run 18: 1 hour 12 minutes). Global routing had no overflow
+(``Total 5753401 1101745 19.15% 0 / 0 / 0``). The route stage's clock
+repair, on the global route's wires against 76 ps (the 5% margin of
+0da7302), moved 4 drivers and copied 6, among them the three-load net that
+run 18 left at 86.2 ps, which read 176.3 ps before its copy::
+
+   Clock slew: clknet_1_1_0_core_clk 176.3 ps, driver copied, 1 and 2 loads at 12.8 and 34.6 ps, input net 61.8 ps
+   Clock slew after global routing, target 76.0 ps: 4 drivers moved, 0 leaf buffers resized to BUFx12_ASAP7_75t_L, 6 drivers copied, 0 buffer-driven tree nets over, worst pin 75.7 ps (clkbuf_5_20__f_core_clk_regs_copy2791/A)
+
+repair_design took 1,314 s (2,286 buffers in 1,515 nets, 180 cells
+resized) and the setup repair 96 s. The hold repair took 1,999 s for 2,491
+endpoints under its 10 ps margin (run 18: 2,182) and placed 2,628 buffers;
+it stopped with ``RSZ-0064``, its worst endpoint
+(``correlator/side_identity[32]/SI``, -13.9 ps) unmended through about
+2,200 iterations, and the leftover step placed 36 buffers and left no
+endpoint under 5 ps. The tree session's swaps came after the tree stage's
+own hold repair, so this repair had more to do than run 18's. The route
+shift session (3 minutes 28 seconds, 4.0 GB) took shift hold from -11.8 to
++9.0 ps with 684 buffers.
+
+The route gate passed::
+
+   route gate: HOLD-SLACKS func SS: 27869 endpoints under 100 ps, worst 22.4 ps (scan 17691, register 9974, input 46, sram 144, output 14)
+   route gate: HOLD-SLACKS func TT: 31446 endpoints under 100 ps, worst 16.1 ps (scan 17873, register 12857, sram 574, input 48, output 94)
+   route gate: HOLD-SLACKS func FF: 33601 endpoints under 100 ps, worst 5.2 ps (register 14543, scan 17920, sram 991, input 48, output 99)
+   route gate: HOLD-SLACKS shift SS: 28877 endpoints under 100 ps, worst 22.4 ps (scan 17691, register 10156, sram 144, input 876, output 10)
+   route gate: HOLD-SLACKS shift TT: 33648 endpoints under 100 ps, worst 16.1 ps (scan 17873, register 12940, sram 574, input 2161, output 100)
+   route gate: HOLD-SLACKS shift FF: 35779 endpoints under 100 ps, worst 5.2 ps (register 14597, scan 17920, sram 991, input 2167, output 104)
+
+Detailed routing ran once, from 29,670 violations to 0 in eight passes
+(29,670, 3,332, 2,297, 60, 7, 3, 3, 0), 1 hour 39 minutes 20 seconds for
+the stage with fill at a peak of 41.2 GB; 646,107 um of wire and 1,050,203
+vias.
 
 4. Detailed routing and final stage
 ===================================
 
-RUN19_FINAL
+The final stage's fill, final report and GDS took 6 minutes 33 seconds.
+The clock window ECO (165462a's guards, target 74 ps) then read the core
+tree at 329.3 to 443.8 ps on the flow's extraction, a window of 114.5 ps
+(run 18: 122.1 ps). So the tree session's 92.0 ps on the estimate did not
+hold: extracted, the latest sinks were combiner column 0's gated chain
+clock registers (443.8 ps) and the earliest the correlator's gated hold
+clock registers (329.3 ps), other branches than the estimate's tails. The
+ECO swapped 84 cells in eight rounds to 75.9 ps, all with the hold guard
+at 0 ps and none undone; in round 9 the guard alone stopped it (3 cells
+refused), round 10 at -4 ps undid the one cell it took, and round 11 found
+no cell at all. The stage stopped, as it must, on its 74 ps target::
+
+   clock window core_clk before: 15692 sinks, 329.3 to 443.8 ps, window 114.5 ps
+   clock window core_clk round 8: 2 cells swapped, 0 undone, 336.8 to 412.7 ps, window 75.9 ps
+   clock window core_clk round 9: no tree cell can move the tails (refused for setup 0, for hold 3)
+   clock ECO core_clk: window 75.9 ps over the ECO's target of 74.0 ps
+
+The stage was taken on by hand from the ECO's database (``6_1_1_clock``,
+written before the stop): the final report (6 minutes 42 seconds) and
+sign-off's slack run (``signoff run --only slack``, 6 jobs, 3 minutes
+17 seconds for the check) on it. The slack check passed in both modes at
+every corner, the first 1.1 block to do so:
+
+=====  ======  ==========  ========  ============================================================
+Mode   Corner  Setup (ps)  Hold (ps) Worst hold path
+=====  ======  ==========  ========  ============================================================
+func   SS      +3.7        +16.6     correlator/lag_rings[0].ring[218] to broadcast_sums[70]/SI
+func   TT      +134.0      +11.1     correlator/dividers[1].divider/tag_out[3] to far_ring[78]/SI
+func   FF      +203.9      +3.75     correlator/hypothesis_index[20] to side_identity[45]/D
+shift  SS      +4,478.7    +16.6     as func
+shift  TT      +4,534.2    +11.1     as func
+shift  FF      +4,563.9    +3.75     as func
+=====  ======  ==========  ========  ============================================================
+
+The worst setup path at SS runs from the ``rpt_ready`` input to
+``reports/held_count[6]``. With no hold miss, the swap steps would have had
+nothing to mend; they were not run, and neither were the last final report
+and GDS of the recipe, so run 19 has no final database after the swaps.
+
+Own checks on sign-off's export of that layout and its SPEFs (as ``make
+signoff`` points them):
+
+- Clock report: FAIL. Core window 75.9 ps at SS (the ECO's own figure on the
+  flow's extraction) and 70.8 ps at FF, port registers within 23.5 and
+  19.6 ps of the mean, lanes within 23.2, 41.0, 19.1 and 8.2 ps at SS; but
+  the core mean arrival is 368.7 ps at SS, over the 335 to 365 ps target
+  (run 18 after its ECO: 362.3 ps). The tree session took early branches
+  to RVT on the estimate, which raised the mean.
+- Clock slew: FAIL in both modes, five pin readings over 80 ps:
+  ``clkbuf_leaf_156_core_clk_regs/A`` 95.7 ps at SS and 92.5 ps at FF,
+  ``repetition/groups[1].slots[0].memory/macro_clock_gate/gate/CLK`` 95.3
+  and 92.1 ps, ``clkbuf_2_1__f_correlator/side_clk/A`` 80.6 ps at SS. The
+  route stage's repair had left every clock pin at 75.7 ps or less on the
+  global route's wires, so these read at least 26% above it extracted:
+  the route stage's margin of 0da7302 (5%) was too small, as 0fc95a0 (22%)
+  found from run 18's figures.
+- Utilization (``make utilization`` on the flow's database after the
+  ECO): pass; 106,528 standard cells without taps, SLVT 24,001 (22.5%),
+  utilization 62.3%.
+- Hold buffers (``make hold-buffers``): 7,622, none placed after detailed
+  routing (functional paths 5,053, scan hops between clock leaves 1,738,
+  input ports 357, both functional and scan 241, SRAM pins and functional
+  183, SRAM pins 47, within one leaf 2, output port 1); run 18: 5,966.
+
+The other own checks, the rest of sign-off and ``make signoff`` were not
+run on run 19's block.
 
 5. Drift of the clock from the global route to extracted wires
 ==============================================================

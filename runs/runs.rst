@@ -32,6 +32,7 @@ Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  
 16   6d75e9a  rebuild (ECO)      +7.8      n/a        +2.5       0         0    89,355   13,249
 17   a912d09  global route       -1.0      -1.0       -4.3       0         n/a  90,891   13,425
 18   6de7182  ECO (stopped)      -27.3     -123.6     -8.6       0         0    90,891   13,425
+19   165462a  ECO (stopped)      +3.7      0.0        +3.8       0         0    90,891   13,425
 ===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
@@ -52,7 +53,11 @@ include the 1,536 spare cells (176.4 um2 as synthesized). Run 18 is a
 development run of release 1.1's flow, started by hand from run 17b's
 placed block (tree stage of 0d0720b, route and final stages of 6de7182);
 its timing is sign-off's slack run on the routed block after the clock
-window ECO, and its final stage stopped at the shift swap step. Overflow is the global router's, where it was run on the
+window ECO, and its final stage stopped at the shift swap step. Run 19 is
+a development run by hand from the same placed block (tree stage of 0da7302
+with the clock window session of 9f3705d, route and final stages of
+165462a); its timing is sign-off's slack run after the clock window ECO,
+whose 74 ps target stopped the final stage at 75.9 ps. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records
@@ -82,4 +87,5 @@ Run  Record
 16   run16_rebuild.rst
 17   run17_release11_at_global_route.rst
 18   run18_route_stage_clock_and_hold.rst
+19   run19_clock_window_and_drift.rst
 ===  ======================================

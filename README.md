@@ -69,8 +69,19 @@ detailed routing ran once, to 0 violations in 1 hour 35 minutes at
 41.5 GB. Its clock window ECO needed seven rounds (core window 122.1 to
 72.5 ps on the flow's extraction); sign-off's slack run on that block then
 missed func setup and hold in both modes, and the final stage stopped at its
-swap step (open items below). The release run, a `make signoff` from a clean checkout of the
-release commit, has not been made.
+swap step. Run 19 (record in `runs/run19_clock_window_and_drift.rst`), a
+development run by hand from the same placed block with the tree stage of
+0da7302 plus a new clock window session there and the route and final
+stages of 165462a, is the first 1.1 block whose sign-off slack run passes
+in both modes at every corner (setup +3.7 ps at SS, hold +3.75 ps at FF,
+after its clock window ECO, with no swap needed), with 7,622 hold buffers
+and none after detailed routing, which ran once (99 minutes, 41.2 GB). Its
+final stage still stopped, on the clock window ECO's 74 ps target (75.9 ps,
+no tree cell left to move), and two own checks fail on it: the core mean
+arrival (368.7 ps against 335 to 365 ps) and the clock-path transition
+(95.7 ps at SS on two pins against 80 ps). The open items below say what
+main has changed since and what is still to do. The release run, a `make
+signoff` from a clean checkout of the release commit, has not been made.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -207,36 +218,46 @@ by a project fault is only the APB ready output; the four-state
 simulation's own demonstration covers the report valid output.
 `signoff/pending` is empty.
 
-Open for release 1.1, from runs 17 and 18:
+Open for release 1.1, from runs 17 to 19:
 
-- Run 18's routed block misses sign-off's slack: func setup -27.3 ps at SS
-  (11 endpoints) through an HB4xp67 delay cell that a shift session placed
-  from outside the dont-use list (fixed in 0da7302, not yet run), and hold
-  -8.6 ps at FF in both modes (8 endpoints) after the clock window ECO;
-  the swap step left one scan hop 0.3 ps short and stopped the stage.
-- The clock window ECO still runs after detailed routing, and on run 18 it
-  started from a core window of 122.1 ps on the flow's extraction (98.5 ps
-  in release 1.0), needed seven rounds and 137 swaps, and opened hold on
-  scan hops by up to 24 ps after the route gate had judged it. It is to
-  move ahead of the global-route hold repair, and the cause of the wider
-  window is to be found.
-- One clock pin read 86.2 ps at SS on run 18's global route after the
-  route stage's repair (a net of three loads); commit 7168179 lets that
-  repair copy its driver, not yet run. The own clock-slew and clock-report
-  checks, pointed at run 18's slack run, stopped on 1,280 tree nets without
-  parasitics (names that hold a slash); not yet diagnosed, so the 1.1 block
-  has no clock-slew figure on extraction.
-- The core tree's mean arrival reads 390.0 ps at SS on the tree stage's
-  estimate, with no root padding (335 to 365 ps is judged on extracted
-  wires).
-- The flow's time: run 18's stages took 52 minutes (tree, with TT loaded;
-  commit f0f8f82 drops TT there, not yet run), 72 (global route), 104
-  (detailed routing and fill, once, 41.5 GB); a clean `make signoff` of
-  1.1 has not run, so its time and peak memory are not known.
-- Utilization, SLVT share, power and drop of the 1.1 block, the
-  reconciliation of sign-off's clock_skew figure, the worst-path excerpts
-  of each mode and the release run's database checksums wait for a block
-  that passes sign-off.
+- Core clock mean and window. On run 19 the tree stage's new clock window
+  session (threshold swaps on the placement estimate, commit 9f3705d) took
+  the core window from 128.4 to 92.0 ps on the estimate, yet its routed
+  block read 114.5 ps on the flow's extraction (run 18: 122.1 ps), with
+  other branches early and late there than on the estimate, and the swaps
+  to slower variants raised the core mean to 368.7 ps after the ECO. The
+  ECO after detailed routing then ran out of tree cells at 75.9 ps.
+  12bdee2 sets its target to 78 ps (the own report on sign-off's
+  extraction read the same window as the ECO on the flow's, 72.5 and
+  75.9 ps in runs 18 and 19, so the 6 ps once left for that step were not
+  needed). Still to do: a window repair that sees the extracted tails
+  before the hold repair (the global route read run 18's window within
+  2 ps of extraction, the estimate within 6 ps but on other sinks), and a
+  core mean back inside 335 to 365 ps.
+- Clock-path transition: three clock pins over 80 ps on run 19's routed
+  block (95.7 ps at SS at worst), which the global route had read at
+  75.7 ps or less. 0fc95a0 aims the route stage's clock repair at 62.4 ps
+  (a margin of 22%, from run 18's worst ratio of extracted to global-route
+  slew, 1.27); in its first trial on run 19's tree the repair undid a
+  driver copy through odb calls and the route stage stopped with EST-0104,
+  so on the global route's wires a copy now stays (see run 19's record for
+  the outcome of the trial that followed).
+- Hold drift: be24aa0 times every hold session on the global route's wires
+  with the clock-path derates widened by 0.05, from run 18's drift figures
+  (worst drift at FF from -23.9 to -11.3 ps on scan hops). Run 19 did not
+  have it and passed hold (+3.75 ps at FF), so the next run is to show
+  whether it is needed at its cost (on run 18's block, about 3,500 more
+  endpoints under the 10 ps margin at FF).
+- The flow's time: run 19's stages took 37 minutes (tree), 16 (clock window
+  session), 2 (shift), 82 (global route), 3 (shift on the global route),
+  99 (detailed routing and fill, 41.2 GB) and 7 (fill, final report, GDS),
+  before the ECO steps. A clean `make signoff` of 1.1 has not run; with
+  synthesis, placement and sign-off it is estimated at about seven hours,
+  more than one session can land, so the release run will span two.
+- Utilization (62.3%), SLVT share (22.5%) and hold buffers (7,622) are run
+  19's; power, drop, the reconciliation of sign-off's clock_skew figure,
+  the worst-path excerpts of a release and the release run's database
+  checksums wait for a block that passes all of sign-off.
 
 ## Use
 

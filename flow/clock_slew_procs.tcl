@@ -308,8 +308,18 @@ proc clone_slow_drivers {target} {
         set first_worst  [worst_load_slew $net]
         set second_worst [worst_load_slew $copy_net]
         set input_worst  [worst_load_slew $input_net]
-        if {max($first_worst, $second_worst) >= $worst ||
-            ($input_worst > $target && max($first_worst, $second_worst, $input_worst) >= max($worst, $input_before))} {
+        set failed [expr {max($first_worst, $second_worst) >= $worst ||
+            ($input_worst > $target && max($first_worst, $second_worst, $input_worst) >= max($worst, $input_before))}]
+        # On the global route's wires a copy stays: undone there by odb
+        # calls, it left the resizer refusing the stage's next command
+        # (EST-0104, seen on run 19's tree with the 62.4 ps target)
+        if {$failed && [info exists ::clock_slew_wires] && $::clock_slew_wires eq "global_route"} {
+            incr clones
+            puts [format "Clock slew: %s %.1f ps, driver copied and kept, %.1f and %.1f ps, input net %.1f ps" \
+                [$net getName] $worst $first_worst $second_worst $input_worst]
+            continue
+        }
+        if {$failed} {
             # Undone in the database, since the timer's netlist commands
             # leave the resizer refusing (EST-0104) on the global route's
             # wires

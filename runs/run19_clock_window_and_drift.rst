@@ -273,7 +273,39 @@ stage's 76 ps target. The global route reads these two nets 19.5 and
 ``ROUTE_CLOCK_SLEW_MARGIN``. (The ECO's slew guard of 9f3705d still keeps
 its own swaps from adding to a clock pin's slew.)
 
-7. What is open
+7. Trial of the new route stage
+===============================
+
+The route stage of 0fc95a0 (clock slew aim 62.4 ps, widened hold derate)
+was started on run 19's tree-stage database in a flow variant of its own
+(``FLOW_VARIANT=grt20``, 6 threads, at low priority beside run 19's final
+stage). It stopped 27 minutes in with ``EST-0104 inconsistent parasitics
+state`` on the resizer's first command after the clock repair, which had
+undone one driver copy through odb calls (the copy's input net read
+63.7 ps against 62.4 ps). 482bb04 keeps such a copy on the global route's
+wires. Started again (8 threads), the clock repair moved 16 drivers and
+copied 13 (one kept), left two nets over its aim, worst pin 64.6 ps on the
+global route's wires (run 19's own route stage: 75.7 ps against 76 ps),
+and the stage went on into repair_design. That trial was still running
+when this record was written: its hold repair, shift session and route
+gate under the widened derate have no figures here.
+
+8. What is open
 ===============
 
-RUN19_OPEN
+- The core window is set by branches that the placement estimate does not
+  rank as extraction does: the tree session's 92.0 ps became 114.5 ps
+  extracted, against 122.1 ps without it (run 18), and its swaps used the
+  threshold steps that the ECO after detailed routing then lacked (75.9 ps,
+  no cell left). A window repair on the global route's wires, which read
+  run 18's window within 2 ps of extraction, ahead of the hold repair, is
+  the next step; on those wires it must run in a session of its own,
+  since the threshold swaps leave the resizer refusing (EST-0104).
+- The core mean (368.7 ps at SS, target 335 to 365 ps): the tree session's
+  swaps to slower variants raised it (run 18: 362.3 ps), and the tree as
+  built reads 390 ps on the estimate with no root padding to give back.
+- Clock pins over 80 ps extracted (95.7 ps at SS at worst): the route
+  stage's new aim of 62.4 ps is judged at the global route only (section 7).
+- Whether the widened hold derate is needed: run 19 passed hold without it.
+- The flow's time: about seven hours for a clean ``make signoff`` with
+  sign-off is estimated from these stages.

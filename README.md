@@ -240,8 +240,9 @@ Open for release 1.1, from runs 17 to 19:
   (a margin of 22%, from run 18's worst ratio of extracted to global-route
   slew, 1.27); in its first trial on run 19's tree the repair undid a
   driver copy through odb calls and the route stage stopped with EST-0104,
-  so on the global route's wires a copy now stays (see run 19's record for
-  the outcome of the trial that followed).
+  so on the global route's wires a copy now stays (482bb04); the trial
+  that followed got past that point with every clock pin at 64.6 ps or
+  less on the global route's wires and was still running at this commit.
 - Hold drift: be24aa0 times every hold session on the global route's wires
   with the clock-path derates widened by 0.05, from run 18's drift figures
   (worst drift at FF from -23.9 to -11.3 ps on scan hops). Run 19 did not

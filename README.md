@@ -231,9 +231,10 @@ Open for release 1.1, from runs 17 to 19:
   extraction read the same window as the ECO on the flow's, 72.5 and
   75.9 ps in runs 18 and 19, so the 6 ps once left for that step were not
   needed). Still to do: a window repair that sees the extracted tails
-  before the hold repair (the global route read run 18's window within
-  2 ps of extraction, the estimate within 6 ps but on other sinks), and a
-  core mean back inside 335 to 365 ps.
+  before the hold repair (on run 18 the global route read the window
+  within 2 ps of extraction and the estimate within 6 ps; on run 19 the
+  estimate's tails were other branches than extraction's), and a core
+  mean back inside 335 to 365 ps.
 - Clock-path transition: three clock pins over 80 ps on run 19's routed
   block (95.7 ps at SS at worst), which the global route had read at
   75.7 ps or less. 0fc95a0 aims the route stage's clock repair at 62.4 ps

@@ -397,3 +397,142 @@ proc window_repair_clock {clock} {
     }
     return [list $window $swaps]
 }
+
+# ----------------------------------------------------------------------------
+# Mean arrival
+# ----------------------------------------------------------------------------
+# The specification puts each balanced tree's mean arrival at 335 to 365 ps
+# at the slow corner (its target is the baseband's 350 ps). Every cell at
+# one depth from the clock port, where that depth lies above every sink, is
+# a cut of the tree: moved one threshold step together, they move every
+# sink by about the same amount, so the mean moves and the window stays.
+# On run 19's routed block (core mean 368.7 ps on the flow's extraction) the
+# root buffer alone moved the mean by -6.4 ps, the first two levels by
+# -10.7 ps and the first three by -14.8 ps, the window within 0.1 ps. Paths
+# between the tree's own registers share the moved cells; the port budgets
+# count from the mean arrival, and the crossings ignore clock latency, so
+# what a level's step can change is the paths to and from the other trees
+# (shift mode) and the port paths' references. Hence the same guards as
+# the window rounds: the window may not grow past the target, and the worst
+# setup and hold slack of the session keep their reserves (or what they
+# were, if less), else the level is put back.
+#
+# Levels are taken from the root down, one step each, until the mean lies
+# within low to high. Returns {mean swaps}, swaps as for the window rounds.
+# Worst slack of the session, setup (max) or hold (min), in ps
+proc window_worst_slack {kind} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+}
+
+proc window_mean_of {arrivals} {
+    set values [dict values $arrivals]
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc window_mean_clock {clock low high} {
+    array set scene_keys [list -scenes slow]
+    set ::window_slew_scenes [sta::parse_scenes_or_all scene_keys]
+    set hold_reserve [lindex $::window_hold_reserves 0]
+
+    set arrivals [window_clock_arrivals $clock]
+    if {[dict size $arrivals] == 0} {
+        error "clock mean repair found no sink of $clock"
+    }
+    set mean [window_mean_of $arrivals]
+    lassign [window_of $arrivals] - - window
+    puts [format "clock mean %s before: %.1f ps, window %.1f ps, aim %.1f to %.1f ps" \
+        $clock $mean $window $low $high]
+    if {$mean >= $low && $mean <= $high} {
+        return [list $mean {}]
+    }
+    set direction [expr {$mean > $high ? 1 : -1}]
+
+    # Cells by depth from the port; a level is a cut where every sink has a
+    # cell at that depth
+    set levels [dict create]
+    set shortest 1000000
+    dict for {name time} $arrivals {
+        set path [lreverse [window_tree_path $name]]
+        set shortest [expr {min($shortest, [llength $path])}]
+        set depth 0
+        foreach inst $path {
+            dict set levels $depth [$inst getName] $inst
+            incr depth
+        }
+    }
+
+    set swaps {}
+    for {set depth 0} {$depth < $shortest} {incr depth} {
+        set cells [dict get $levels $depth]
+        set moves {}
+        dict for {inst_name inst} $cells {
+            set master [[$inst getMaster] getName]
+            set new_master [window_neighbour_master $master $direction]
+            if {$new_master eq ""} {
+                set moves {}
+                break
+            }
+            lappend moves [list $inst_name $inst $master $new_master]
+        }
+        if {[llength $moves] == 0} {
+            puts "clock mean $clock level $depth: a cell of the level has no variant that way, level left"
+            continue
+        }
+        set setup_before [window_worst_slack max]
+        set hold_before  [window_worst_slack min]
+        foreach move $moves {
+            lassign $move inst_name inst master new_master
+            window_swap $inst_name $new_master
+        }
+        eval $::window_refresh
+        set new_arrivals [window_clock_arrivals $clock]
+        set new_mean [window_mean_of $new_arrivals]
+        lassign [window_of $new_arrivals] - - new_window
+        set setup_after [window_worst_slack max]
+        set hold_after  [window_worst_slack min]
+
+        set reasons {}
+        if {$new_window > max($window, $::window_target)} {
+            lappend reasons [format "window %.1f ps" $new_window]
+        }
+        if {$setup_after < min($setup_before, $::window_setup_reserve)} {
+            lappend reasons [format "setup %.1f ps from %.1f" $setup_after $setup_before]
+        }
+        if {$hold_reserve ne "none" && $hold_after < min($hold_before, $hold_reserve)} {
+            lappend reasons [format "hold %.1f ps from %.1f" $hold_after $hold_before]
+        }
+        if {$direction < 0} {
+            foreach move $moves {
+                set inst [lindex $move 1]
+                if {[window_load_slew $inst] > $::window_slew_target} {
+                    lappend reasons "slew under [lindex $move 0]"
+                    break
+                }
+            }
+        }
+        if {($direction > 0 && $new_mean < $low) || ($direction < 0 && $new_mean > $high)} {
+            lappend reasons [format "mean %.1f ps past the aim" $new_mean]
+        }
+        if {[llength $reasons] > 0} {
+            foreach move $moves {
+                lassign $move inst_name inst master new_master
+                window_swap $inst_name $master
+            }
+            eval $::window_refresh
+            puts [format "clock mean %s level %d: %d cells, %.1f ps, put back (%s)" \
+                $clock $depth [llength $moves] $new_mean [join $reasons {, }]]
+            continue
+        }
+        foreach move $moves {
+            lassign $move inst_name inst master new_master
+            lappend swaps [list $clock mean $inst_name $master $new_master]
+        }
+        puts [format "clock mean %s level %d: %d cells one step %s, mean %.1f ps, window %.1f ps, setup %.1f, hold %.1f ps" \
+            $clock $depth [llength $moves] [expr {$direction > 0 ? "faster" : "slower"}] \
+            $new_mean $new_window $setup_after $hold_after]
+        set mean $new_mean
+        set window $new_window
+        if {$mean >= $low && $mean <= $high} break
+    }
+    return [list $mean $swaps]
+}

@@ -213,8 +213,14 @@ export ROUTE_HOLD_SLACK_MARGIN = 10
 # flow's extraction at FF was at worst -15.8 ps (registers) and -23.9 ps
 # (scan hops) with the derates as they are, and -8.1 and -11.3 ps with
 # 0.05 more; 0.07 gained under 1 ps more. The hops left beyond -8 ps at
-# 0.05 (12 at FF) all had 23 ps or more of hold.
-export ROUTE_HOLD_CLOCK_DERATE = 0.05
+# 0.05 (12 at FF) all had 23 ps or more of hold. The widening is not used
+# (0): run 19, without it and with the 10 ps margin, passed sign-off's hold
+# in both modes at every corner (worst +3.75 ps at FF); with 0.05 the
+# route stage's hold repair on run 19's tree stage started from 5,192
+# endpoints under the margin (run 19: 2,491) from -63.8 ps, and about
+# 16 minutes and 120 iterations in it still read -35.9 ps at a spare
+# flop's scan input, when that trial was stopped with the session.
+export ROUTE_HOLD_CLOCK_DERATE = 0
 export ROUTE_HOLD_INPUT_MARGIN = 30
 export ROUTE_HOLD_MAX_PASSES   = 20
 
@@ -278,6 +284,15 @@ export ECO_CLOCK_ROUNDS        = 14
 # SS after such swaps).
 export ECO_CLOCK_HOLD_RESERVES = 0 -4 none
 export ECO_CLOCK_SLEW_MARGIN   = 5
+# Then each tree's mean arrival at SS (the specification's 335 to 365 ps,
+# target 350): whole levels near the root go one threshold step at a time
+# until the mean lies within the aim, under the same guards
+# (flow/clock_window_procs.tcl). Run 19's core tree read 368.7 ps after its
+# window ECO, on the flow's extraction and on sign-off's alike; its tree
+# reads 390 ps on the tree stage's estimate and has no root padding to give
+# back. A mean left outside the limits stops the stage.
+export ECO_CLOCK_MEAN_AIM      = 340 360
+export ECO_CLOCK_MEAN_LIMITS   = 335 365
 
 # Last hold misses (flow/eco/eco_hold_swap.tcl, shift then func): cells of
 # each path under the margin in sign-off's slacks take a slower master of

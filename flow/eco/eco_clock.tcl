@@ -51,6 +51,18 @@ foreach clock [split $::env(ECO_CLOCK_NAMES)] {
     }
 }
 
+# Then the mean arrival of each tree, by whole levels near its root
+lassign [split $::env(ECO_CLOCK_MEAN_AIM)] mean_low mean_high
+lassign [split $::env(ECO_CLOCK_MEAN_LIMITS)] limit_low limit_high
+foreach clock [split $::env(ECO_CLOCK_NAMES)] {
+    lassign [window_mean_clock $clock $mean_low $mean_high] mean clock_swaps
+    lappend swaps {*}$clock_swaps
+    if {$mean < $limit_low || $mean > $limit_high} {
+        puts [format "clock ECO %s: mean arrival %.1f ps outside %.1f to %.1f ps" $clock $mean $limit_low $limit_high]
+        incr failures
+    }
+}
+
 foreach swap $swaps {
     puts "clock ECO swap: [join $swap { }]"
 }
@@ -61,5 +73,5 @@ check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_CLOCK_OUTPUT).odb
 if {$failures > 0} {
-    error "clock ECO left $failures clock windows over its target"
+    error "clock ECO left $failures clock windows over its target or means outside the limits"
 }

@@ -49,7 +49,7 @@ endef
         clock-report clock-report-demo gray-table gray-table-demo \
         clock-slew clock-slew-demo utilization utilization-demo \
         restart-table restart-table-demo long-window long-window-demo \
-        spares spares-demo
+        spares spares-demo worst-paths worst-paths-demo
 
 # ----------------------------------------------------------------------------
 # RTL
@@ -210,3 +210,22 @@ spares-demo: $(CHECK_DB)
 	-$(call checks_run,spare_cells.tcl,spares_demo,CHECK_DEMO=remove)
 	$(call checks_demo_verdict,spares_demo,FAIL  45 spare clusters,three removed clusters)
 	$(call checks_demo_verdict,spares_demo,FAIL  every one of,three removed clusters)
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+# Short excerpts of the worst setup and hold path of each mode and corner,
+# from the path reports of a sign-off run's output folder
+# (scripts/worst_paths.py); the demonstration cuts every report after its
+# first path's header, which must fail.
+WORST_PATHS_DIR ?= $(checks_root)/build/signoff/ashtabula
+
+worst-paths:
+	@mkdir -p $(CHECK_OUT)
+	set -o pipefail; python3 $(checks_root)/scripts/worst_paths.py $(WORST_PATHS_DIR) | tee $(CHECK_OUT)/worst_paths.log
+
+worst-paths-demo:
+	@mkdir -p $(CHECK_OUT)
+	-set -o pipefail; python3 $(checks_root)/scripts/worst_paths.py $(WORST_PATHS_DIR) --demo truncate \
+	    > $(CHECK_OUT)/worst_paths_demo.log 2>&1
+	$(call checks_demo_verdict,worst_paths_demo,WORST-PATHS FAIL: 12 reports not read,reports cut after their first header)

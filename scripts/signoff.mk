@@ -36,7 +36,7 @@ signoff_spef     := CHECK_SPEF_SLOW=$(signoff_out)/parasitics/SS.spef \
 
 # Check name (the key of its row in signoff/pending), make target and the
 # variables that point it at the routed block
-signoff_checks := four_state long_window scan_shift gray_table restart_table clock_report clock_slew utilization spares handoff
+signoff_checks := four_state long_window scan_shift gray_table restart_table clock_report clock_slew utilization spares handoff worst_paths
 
 signoff_target.four_state   := four-state
 signoff_target.long_window  := long-window
@@ -48,6 +48,7 @@ signoff_target.clock_slew   := clock-slew
 signoff_target.utilization  := utilization
 signoff_target.spares       := spares
 signoff_target.handoff      := handoff
+signoff_target.worst_paths  := worst-paths
 
 signoff_vars.four_state     := FOUR_STATE_WORK=$(signoff_own)/four_state
 signoff_vars.long_window    := LONG_WINDOW_OUT=$(signoff_own)/long_window
@@ -64,6 +65,7 @@ signoff_vars.spares         := CHECK_DB=$(signoff_results)/6_final.odb
 signoff_vars.handoff        := HANDOFF_DB=$(signoff_results)/6_final.odb \
                                HANDOFF_GDS=$(signoff_results)/6_final.gds \
                                HANDOFF_SIGNOFF=$(signoff_out)
+signoff_vars.worst_paths    := WORST_PATHS_DIR=$(signoff_out)
 
 # Skips the flow, for a run on the databases that are already built
 SIGNOFF_AFTER ?= final
@@ -129,6 +131,7 @@ signoff: $(SIGNOFF_AFTER)
 	    grep -h -E '^pass  (longest|largest)' $(signoff_own)/gray_table.make.log 2>/dev/null | cut -c1-100; \
 	    grep -h -E '^(pass|FAIL)  .*(frame-pulse-to-sample|longest lane latency)' $(signoff_own)/restart_table.make.log 2>/dev/null | cut -c1-100; \
 	    cat $(signoff_own)/drop_VDD.log $(signoff_own)/drop_VSS.log 2>/dev/null | cut -c1-100; \
+	    grep -h -E '^(setup|hold) (func|shift) (SS|TT|FF):' $(signoff_own)/worst_paths.make.log 2>/dev/null | cut -c1-100; \
 	    echo ""; \
 	    echo "Misses of the own checks:"; \
 	    for entry in $$results; do \

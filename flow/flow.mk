@@ -57,7 +57,7 @@ $(flow_stamps)/constraints: flow-inputs
 
 $(flow_stamps)/floorplan: flow-inputs
 	$(call flow_stamp,$(flow_dir)/keep_spares.tcl $(flow_dir)/floorplan.tcl $(flow_dir)/pdn.tcl \
-	    $(flow_dir)/scan/swap_flops.tcl,Placement)
+	    $(flow_dir)/supply_connect.tcl $(flow_dir)/scan/swap_flops.tcl,Placement)
 
 $(flow_stamps)/place: flow-inputs
 	$(call flow_stamp,$(flow_dir)/place_spares.tcl $(flow_dir)/spare_grid.tcl \

@@ -7,7 +7,9 @@
 # ----------------------------------------------------------------------------
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
+# The dont-touch spare cells too (flow/supply_connect.tcl)
+source $::env(PROJECT_ROOT)/flow/supply_connect.tcl
+connect_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

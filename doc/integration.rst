@@ -153,6 +153,48 @@ brought it to 72.3 ps. The apb_clk tree has no insertion target. No register
 clock pin is over sign-off's 60 ps slew limit at the typical corner (worst
 29.3 ps).
 
+Sign-off's clock_skew figure
+----------------------------
+
+Sign-off reports a figure ``clock_skew_ns`` that is larger than the window
+above (94.1 ps on release 1.0, against its 72.3 ps core window at SS). It is
+a figure of the command and is not held to a limit. It was taken apart on
+run 19's routed block (a release 1.1 development block, commit 165462a),
+from the sink latencies that the command's clocks check writes for each
+mode and corner (``timing/MODE/CORNER/sta.tsv`` in its output folder, run
+``signoff run --only clocks``); the release 1.0 figure itself was not taken
+apart. There the figure read 115.2 ps, and it is made up as follows:
+
+- Each sink's latency is the midpoint of its early and late clock arrival,
+  with the constraints' 0.95 and 1.05 derates on the clock path and no
+  pessimism removal (a latency has no path partner), at the sink's active
+  edge: the rising edge at flip-flops and the falling edge at the scan
+  lockup latches (DLLx1, open while the clock is low). SRAM clock pins are
+  left out (15,683 core sinks against the project's 15,692).
+- The figure is the largest spread (latest minus earliest latency) of one
+  clock over all modes and corners. In the shift mode one test clock
+  (scan_clk) drives all six trees, so its spread runs across trees: at SS
+  from ``g_lane[1].receiver/lane_reset_fanout/unit_rst_n`` (lane1 tree,
+  311.7 ps) to ``scan_lockup_6_15`` (core tree, 427.0 ps), 115.2 ps.
+- The latches' falling edge reaches them later than the rising edge, by
+  29.6 ps at ``scan_lockup_6_15`` at SS (rising 397.4 ps, falling
+  427.0 ps); the flip-flops on the same leaf read 397.4 ps rising. The tree
+  is balanced on one edge, so the fall-minus-rise difference of the tree's
+  cells adds to the spread wherever a latch is compared with a flip-flop.
+
+Per mode and corner on that block, from the same latencies: func core_clk
+90.2 ps at SS (336.8 ps at ``correlator/lag_rings[2].ring[290]`` to the
+latch at 427.0 ps), 71.4 ps at TT and 70.8 ps at FF; without the 21 core
+lockup latches the func SS spread is 75.9 ps (336.8 to 412.7 ps), the
+window of the project's clock report on sign-off's extraction, which reads
+every sink at the rising edge. scan_clk spreads 115.2 ps at SS, 85.8 ps at
+TT and 80.5 ps at FF. So the difference between the two figures is the
+edge at which a latch is read and, in the shift mode, the spread between
+the trees' means; the specification's 80 ps window is a property of each
+tree on one edge, and the project's report holds that. The lockup latches'
+own timing (half a cycle of hold margin by design) is judged by sign-off's
+hold and setup checks in the shift mode like any other path.
+
 
 4. Port budgets
 ===============

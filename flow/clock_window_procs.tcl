@@ -252,6 +252,7 @@ proc window_repair_clock {clock} {
         }
         set chosen [dict create]
         set refused [dict create setup 0 hold 0]
+        set refused_cells [dict create]
         dict for {name time} $arrivals {
             if {$time > $high_to} {
                 set direction 1
@@ -265,6 +266,13 @@ proc window_repair_clock {clock} {
                 if {[dict exists $chosen $inst_name]} break
                 if {[dict exists $tried $inst_name]} continue
                 if {$hold_reserve ne "" && [dict exists $hold_tried $inst_name]} continue
+                # A cell refused once in this round stays refused: nothing
+                # is swapped while the round chooses. Clean run 21's tree
+                # session judged the cells above thousands of sinks again
+                # for each late sink below them, and spent over 40 minutes
+                # in its second round.
+                if {[dict exists $refused_cells $inst_name,$direction]} continue
+                dict set refused_cells $inst_name,$direction 1
                 set master [[$inst getMaster] getName]
                 set new_master [window_neighbour_master $master $direction]
                 if {$new_master eq ""} continue
@@ -272,23 +280,30 @@ proc window_repair_clock {clock} {
                 # No sink below may leave the window on the other side
                 if {$direction > 0 && $span_low - $::window_step_estimate < $low_to} continue
                 if {$direction < 0 && $span_high + $::window_step_estimate > $high_to} continue
-                # The registers below keep their reserves
-                set setup_room 1e9
-                set hold_room 1e9
+                # The registers below keep their reserves; the first one
+                # short of them decides
+                set setup_need [expr {$::window_step_estimate + $::window_setup_reserve}]
+                set short ""
                 foreach sink [dict get $below $inst_name] {
-                    set setup_room [expr {min($setup_room, [window_setup_room $sink $direction])}]
-                    if {$hold_reserve ne ""} {
-                        set hold_room [expr {min($hold_room, [window_hold_room $sink $direction])}]
+                    if {[window_setup_room $sink $direction] < $setup_need} {
+                        set short setup
+                        break
                     }
                 }
-                if {$setup_room < $::window_step_estimate + $::window_setup_reserve} {
-                    dict incr refused setup
+                if {$short eq "" && $hold_reserve ne ""} {
+                    set hold_need [expr {$::window_step_estimate + $hold_reserve}]
+                    foreach sink [dict get $below $inst_name] {
+                        if {[window_hold_room $sink $direction] < $hold_need} {
+                            set short hold
+                            break
+                        }
+                    }
+                }
+                if {$short ne ""} {
+                    dict incr refused $short
                     continue
                 }
-                if {$hold_reserve ne "" && $hold_room < $::window_step_estimate + $hold_reserve} {
-                    dict incr refused hold
-                    continue
-                }
+                dict unset refused_cells $inst_name,$direction
                 dict set chosen $inst_name [list $inst $master $new_master $direction]
                 break
             }

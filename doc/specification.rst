@@ -976,7 +976,7 @@ tree the earlier branch then gets buffers in front of it, by the delay that
 brings the mean arrival nearest the centre of the tree's window, so that no
 register is further from the mean than half the window. The core tree is
 left as built here, because it takes no root padding that could give the
-delay back.
+delay back; its mean is set after detailed routing (below).
 
 Leaves that the tree builder spreads over more than 30 um are split after the
 tree stage into groups of at most 20 um, each behind a BUFx12 at its centre.
@@ -1007,6 +1007,15 @@ alone stops the rounds, and the swap step mends what is left. In run 12
 (release 1.0) the second repair swapped 20 cells and the window read
 71.5 ps on sign-off's extraction.
 
+After the second window repair each tree's mean arrival is brought within
+335 to 365 ps, aiming at 340 to 360 ps: every cell at one depth from the
+clock port, where that depth lies above every sink, goes one threshold step
+together, from the root down, so that every sink moves alike and the window
+stays; the window, setup and hold guards above apply, and the final stage
+stops on a mean outside 335 to 365 ps. On run 19's routed block (core mean
+368.7 ps) the root buffer and the two buffers below it, one step faster,
+took the mean to 358.0 ps, window 75.9 ps, setup and hold unchanged.
+
 Hold is closed before detailed routing, on the global route's wires, in
 both modes at SS, TT and FF, with a margin of 10 ps, and detailed routing
 starts only when every endpoint holds there (the route gate). The global
@@ -1015,12 +1024,15 @@ the core registers 21.9 ps earlier at FF extracted (median), 6.4 to 32.5 ps
 in all, so that a pair of registers on two branches drifted apart by up to
 20 ps and a scan hop with 12.9 ps of hold on the global route read -8.7 ps
 extracted. Since the drift grows with the clock path that the two ends do
-not share, the hold sessions there time clock paths with the constraints'
-derates widened from 0.95 and 1.05 to 0.90 and 1.10; on run 18's block
-that took the worst drift of a register path from -15.8 to -8.1 ps and of
-a scan hop from -23.9 to -11.3 ps at FF, within the margin wherever the
-slack was small. After detailed routing no cell is added and no wire
-changes: the last misses take slower variants of the same footprint.
+not share, widening the constraints' clock-path derates from 0.95 and 1.05
+to 0.90 and 1.10 in those sessions took the worst drift of a register path
+from -15.8 to -8.1 ps and of a scan hop from -23.9 to -11.3 ps at FF on run
+18's block. The flow does not widen them: run 19, with the 10 ps margin
+alone, passed sign-off's hold in both modes at every corner (+3.75 ps at
+FF), and with the widening the hold repair on the global route's wires
+faced twice the endpoints (5,192 from -63.8 ps, run 20). After detailed
+routing no cell is added and no wire changes: the last misses take slower
+variants of the same footprint.
 
 The budgets that follow from these figures are given in the following table.
 

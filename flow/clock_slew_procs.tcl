@@ -43,6 +43,12 @@ set ::slew_resize 1
 # drivers of nets of two loads and more.
 set ::slew_clone_least 4
 
+# Passes of moves, sizes and copies. A later pass takes the nets that the
+# first left over, or that its own legalization and copies pushed over: in
+# run 21's global-route stage clknet_5_19__leaf_core_clk_regs went from
+# 64.9 to 61.8 ps by a move in round 1 and read 73.8 ps at the end.
+set ::slew_passes 1
+
 # Hooks are sourced inside a procedure, so the procedures below read these
 # as globals
 set block    [ord::get_db_block]
@@ -365,11 +371,19 @@ proc worst_tree_pin {} {
 # Moves, sizes and a report, run after the tree is built and again at the
 # end of the tree stage, once the repairs after it have been legalized
 proc repair_slow_tree_nets {stage} {
-    set moves [move_slow_drivers $::slew_target $::slew_rounds]
-    set resized [expr {$::slew_resize ? [resize_slow_loads $::slew_target] : 0}]
-    set clones [clone_slow_drivers $::slew_target]
-    update_estimate
-    set left [slow_tree_nets $::slew_target]
+    set moves 0
+    set resized 0
+    set clones 0
+    for {set pass 1} {$pass <= $::slew_passes} {incr pass} {
+        incr moves [move_slow_drivers $::slew_target $::slew_rounds]
+        incr resized [expr {$::slew_resize ? [resize_slow_loads $::slew_target] : 0}]
+        incr clones [clone_slow_drivers $::slew_target]
+        update_estimate
+        set left [slow_tree_nets $::slew_target]
+        if {[llength $left] == 0 || $pass == $::slew_passes} break
+        puts [format "Clock slew %s: %d tree nets over %.1f ps after pass %d, once more" \
+            $stage [llength $left] $::slew_target $pass]
+    }
     foreach item $left {
         puts [format "Clock slew over %.1f ps: %s %.1f ps" $::slew_target [[lindex $item 0] getName] [lindex $item 3]]
     }

@@ -71,6 +71,7 @@ $(flow_stamps)/cts: flow-inputs
 	    $(flow_dir)/balance_gated_branches.tcl $(flow_dir)/shift_hold.tcl \
 	    $(flow_dir)/hold_reference.tcl $(flow_dir)/hold_liberty.tcl \
 	    $(flow_dir)/tree_clock_window.tcl $(flow_dir)/clock_window_procs.tcl \
+	    $(flow_dir)/trim_delay_chains.tcl \
 	    $(flow_root)/constraints/ashtabula_shift.sdc,Routing)
 
 $(flow_stamps)/route: flow-inputs

@@ -17,6 +17,10 @@ set block [ord::get_db_block]
 # Local buffers where a leaf buffer sits far from its registers
 source $::env(PROJECT_ROOT)/flow/split_long_leaves.tcl
 
+# The tree builder's delay buffers out of late core branches
+source $::env(PROJECT_ROOT)/flow/trim_delay_chains.tcl
+puts "Delay chains: [trim_delay_chains core_clk] delay buffers taken out of the core tree"
+
 # Drivers moved and loads resized where a tree net is over the slew target
 source $::env(PROJECT_ROOT)/flow/repair_clock_slew.tcl
 

@@ -27,6 +27,7 @@ set ::slew_target [clock_slew_target $::env(ROUTE_CLOCK_SLEW_MARGIN)]
 set ::clock_slew_wires global_route
 set ::slew_resize 0
 set ::slew_clone_least 2
+set ::slew_passes 3
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

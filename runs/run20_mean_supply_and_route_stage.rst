@@ -161,4 +161,13 @@ figure") give the reconciliation.
 6. What is open
 ===============
 
-FILLED IN BELOW
+- The clock mean step has run on run 19's block by hand only; the release
+  run (run 21) is its first run inside the flow.
+- No block routed with the route stage's 62.4 ps clock aim has been
+  extracted: run 20 was stopped before detailed routing. On run 19's block
+  a driver one threshold step faster lowered each of the three pins over
+  80 ps by about 3% only (95.7 to 93.1, 95.3 to 92.7, 80.6 to 78.6 ps at
+  SS), so the clock ECO cannot mend a miss of that size.
+- The flow's own clock report reads every sink at the rising edge;
+  sign-off's latencies read the lockup latches at the falling one
+  (section 5).

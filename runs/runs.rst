@@ -88,4 +88,6 @@ Run  Record
 17   run17_release11_at_global_route.rst
 18   run18_route_stage_clock_and_hold.rst
 19   run19_clock_window_and_drift.rst
+20   run20_mean_supply_and_route_stage.rst
+21   run21_release11_clean_checkout.rst
 ===  ======================================

@@ -56,32 +56,41 @@ clock-path transition to 80 ps with a repair in the tree stage and again on
 the global route's wires, and the flow's hold sessions time every input from
 the worst reference that sign-off can choose at SS, TT and FF, so that the
 ECO stage after detailed routing only swaps cells of the same footprint and
-detailed routing runs once. Run 17 (record in
-`runs/run17_release11_at_global_route.rst`) judged these changes up to the
-global route. Run 18 (record in `runs/run18_route_stage_clock_and_hold.rst`),
-a development run started by hand from run 17b's placed block with the tree
-stage of 0d0720b and the route and final stages of 6de7182, is the first 1.1
-block through the route gate and detailed routing: the clock nets were
-repaired again on the global route's wires (one pin left over 80 ps there,
-86.2 ps at SS), the endpoints that hold repair left got a buffer each, the
-gate passed in both modes at SS, TT and FF (worst +9.4 ps at FF), and
-detailed routing ran once, to 0 violations in 1 hour 35 minutes at
-41.5 GB. Its clock window ECO needed seven rounds (core window 122.1 to
-72.5 ps on the flow's extraction); sign-off's slack run on that block then
-missed func setup and hold in both modes, and the final stage stopped at its
-swap step. Run 19 (record in `runs/run19_clock_window_and_drift.rst`), a
-development run by hand from the same placed block with the tree stage of
-0da7302 plus a new clock window session there and the route and final
-stages of 165462a, is the first 1.1 block whose sign-off slack run passes
-in both modes at every corner (setup +3.7 ps at SS, hold +3.75 ps at FF,
-after its clock window ECO, with no swap needed), with 7,622 hold buffers
-and none after detailed routing, which ran once (99 minutes, 41.2 GB). Its
-final stage still stopped, on the clock window ECO's 74 ps target (75.9 ps,
-no tree cell left to move), and two own checks fail on it: the core mean
-arrival (368.7 ps against 335 to 365 ps) and the clock-path transition
-(95.7 ps at SS on two pins against 80 ps). The open items below say what
-main has changed since and what is still to do. The release run, a `make
-signoff` from a clean checkout of the release commit, has not been made.
+detailed routing runs once. Runs 17 to 20 are development runs of these
+changes (records in `runs/`). Run 19 (`runs/run19_clock_window_and_drift.rst`),
+started by hand from run 17b's placed block, is the first 1.1 block whose
+sign-off slack run passes in both modes at every corner (setup +3.7 ps at
+SS, hold +3.75 ps at FF), with detailed routing run once (99 minutes,
+41.2 GB) and 7,622 hold buffers, none after detailed routing. The whole
+of sign-off on that block (run 20, `runs/run20_mean_supply_and_route_stage.rst`)
+passed 27 checks and failed grid and ir, because the 1,344 spare logic and
+tie cells had their supply pins on no net (`global_connect` skips
+dont-touch cells; fixed in 4d828e6), and record, whose figures the spares
+move. Since run 19, main sets each tree's mean arrival in the clock ECO
+(run 19's core mean, 368.7 ps, over the 335 to 365 ps target, goes to
+358.0 ps with three root cells one threshold step faster), leaves the
+clock-path derates of the hold sessions as the constraints set them (the
+widened derate doubled the hold repair's work), and its window rounds judge
+each cell once a round (on run 19's tree the session chose the same swaps
+in 250 s; run 19's own, with four more rounds that were undone, took
+15.5 minutes). Run 20's route stage of those changes, on run
+19's tree, passed the route gate (hold +5.2 ps at FF on the global route's
+wires, every clock pin at 64.6 ps or less there against the 62.4 ps aim).
+
+The release run (run 21, `runs/run21_release11_clean_checkout.rst`) is
+`make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build
+folder. Three tries were stopped for causes found meanwhile: the spare
+supplies (4d828e6), a window session that spent 45 minutes in one round
+(b678bdc), and, on main's own placed block, a tree whose builder had put
+about 4,450 core sinks 45 ps late behind its delay buffers (window 109.5 ps
+on the estimate after the window session) with one clock net left at
+73.8 ps on the global route's wires. b2f6a2f takes such delay buffers out
+of late core branches in the tree stage (on try 3's tree: 13 buffers,
+then 75.0 ps after the window session) and runs the route stage's clock
+repair in passes (0 nets over the 62.4 ps aim on try 3's tree). Try 4, of
+b2f6a2f, started at 19:09 on 2026-12-27 and was still running at this
+commit; it will not end within this session, and is to be taken on with
+the same command in the same clone, which redoes no finished stage.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -218,48 +227,47 @@ by a project fault is only the APB ready output; the four-state
 simulation's own demonstration covers the report valid output.
 `signoff/pending` is empty.
 
-Open for release 1.1, from runs 17 to 19:
+Open for release 1.1, from runs 17 to 21:
 
-- Core clock mean and window. On run 19 the tree stage's new clock window
-  session (threshold swaps on the placement estimate, commit 9f3705d) took
-  the core window from 128.4 to 92.0 ps on the estimate, yet its routed
-  block read 114.5 ps on the flow's extraction (run 18: 122.1 ps), with
-  other branches early and late there than on the estimate, and the swaps
-  to slower variants raised the core mean to 368.7 ps after the ECO. The
-  ECO after detailed routing then ran out of tree cells at 75.9 ps.
-  12bdee2 sets its target to 78 ps (the own report on sign-off's
-  extraction read the same window as the ECO on the flow's, 72.5 and
-  75.9 ps in runs 18 and 19, so the 6 ps once left for that step were not
-  needed). Still to do: a window repair that sees the extracted tails
-  before the hold repair (on run 18 the global route read the window
-  within 2 ps of extraction and the estimate within 6 ps; on run 19 the
-  estimate's tails were other branches than extraction's), and a core
-  mean back inside 335 to 365 ps.
-- Clock-path transition: three clock pins over 80 ps on run 19's routed
-  block (95.7 ps at SS at worst), which the global route had read at
-  75.7 ps or less. 0fc95a0 aims the route stage's clock repair at 62.4 ps
-  (a margin of 22%, from run 18's worst ratio of extracted to global-route
-  slew, 1.27); in its first trial on run 19's tree the repair undid a
-  driver copy through odb calls and the route stage stopped with EST-0104,
-  so on the global route's wires a copy now stays (482bb04); the trial
-  that followed got past that point with every clock pin at 64.6 ps or
-  less on the global route's wires and was still running at this commit.
-- Hold drift: be24aa0 times every hold session on the global route's wires
-  with the clock-path derates widened by 0.05, from run 18's drift figures
-  (worst drift at FF from -23.9 to -11.3 ps on scan hops). Run 19 did not
-  have it and passed hold (+3.75 ps at FF), so the next run is to show
-  whether it is needed at its cost (on run 18's block, about 3,500 more
-  endpoints under the 10 ps margin at FF).
-- The flow's time: run 19's stages took 37 minutes (tree), 16 (clock window
-  session), 2 (shift), 82 (global route), 3 (shift on the global route),
-  99 (detailed routing and fill, 41.2 GB) and 7 (fill, final report, GDS),
-  before the ECO steps. A clean `make signoff` of 1.1 has not run; with
-  synthesis, placement and sign-off it is estimated at about seven hours,
-  more than one session can land, so the release run will span two.
+- The release run. Run 21's try 4 (b2f6a2f) is to be taken on with `make signoff
+  SIGNOFF_ARGS=--record` in its clone, then `signoff run --release` in a
+  run of its own; its record then gives the flow's time and peak memory,
+  the hold buffers by class (`make hold-buffers`), the worst paths (`make
+  worst-paths`, now an own check of `make signoff`), the database
+  checksums and sign-off's clock_skew figure taken apart with the 1.1
+  block's numbers (the integration notes, section 3, have it for run 19's
+  block: 115.2 ps, the shift mode's one test clock across all trees at SS,
+  with the lockup latches read at their falling edge).
+- Core clock window. The tree stage's delay chain trim (b2f6a2f) has run
+  on try 3's tree by hand only, where its trial database read setup
+  -21.5 ps and hold -30.1 ps after it (that database's repairs were made
+  for the tree before the trim); try 4 is its first run inside the flow,
+  with the tree stage's timing repair after it. The clock ECO after
+  detailed routing decides the window on extracted wires; on run 19 it
+  reached 75.9 ps from 114.5 ps with no tree cell left to move.
+- Core clock mean: the clock ECO's mean step (225366e) has run on run 19's
+  block only (368.7 to 358.0 ps); it has not run inside a flow.
+- Clock-path transition: the route stage aims at 62.4 ps (22% under the
+  80 ps limit, from run 18's worst ratio of extracted to global-route slew);
+  run 20 left every clock pin at 64.6 ps or less on the global route's
+  wires. No block routed with that aim has been extracted yet; on run 19's
+  block (5% aim) three pins read 80.6 to 95.7 ps at SS, and a driver one
+  threshold step faster moves such a pin by about 3% only, so the ECO
+  cannot mend a miss there.
+- Hold drift: the widened clock-path derate (be24aa0) is not used
+  (225366e); run 19 passed hold without it, and with it the route stage's
+  hold repair faced 5,192 endpoints from -63.8 ps.
+- Own clock report and sign-off's latencies: the report reads every sink at
+  the rising edge; sign-off reads the 21 core lockup latches at their
+  falling edge, about 30 ps later at SS on run 19's block (integration
+  notes, section 3). The specification's window is held on one edge.
+- The flow's time: with the window session sped up, a clean `make signoff`
+  is estimated at about 4 hours 40 minutes of flow and an hour of sign-off;
+  run 21 will measure it.
 - Utilization (62.3%), SLVT share (22.5%) and hold buffers (7,622) are run
-  19's; power, drop, the reconciliation of sign-off's clock_skew figure,
-  the worst-path excerpts of a release and the release run's database
-  checksums wait for a block that passes all of sign-off.
+  19's; power (67.7 mW on run 19's block, sign-off's power check), drop,
+  the worst-path excerpts of the release and its database checksums wait
+  for the release run.
 
 ## Use
 
@@ -274,11 +282,12 @@ Verilator, Icarus Verilog, KLayout, jq and Python 3 with NumPy.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement |
 | `make cts route final` | clock tree, routing, fill, the ECO stage (clock window swaps, then swaps of cells of the same footprint for the last hold misses in shift and func, with no cell added and no wire changed; `FLOW_ECO=0` leaves it out) and GDS |
-| `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, long-window run, scan shift, Gray-bus table, restart table, clock report, clock-tree slew against the SDCs' limit, utilization and SLVT share, spare cells, hand-off views), with a drop map of each rail; summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
+| `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the project's own checks (four-state reset, long-window run, scan shift, Gray-bus table, restart table, clock report, clock-tree slew against the SDCs' limit, utilization and SLVT share, spare cells, hand-off views, worst paths), with a drop map of each rail; summary in `build/signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_AFTER=` skips the flow |
 | `signoff run signoff/ashtabula.toml --release --out build/signoff/release` | the release bars on the built block, nothing open; a run of its own, since the command takes `--record` and `--release` only apart |
 | `make handoff` | hand-off views in `build/handoff` from the routed block and sign-off's parasitics, each read back |
 | `make long-window` | the bench's long-window run on the RTL (a window of 65,600 samples); `make long-window-demo` must see it fail on a mutated RTL copy |
 | `make hold-buffers` | hold buffers of the routed block by what they feed |
+| `make worst-paths` | the worst setup and hold path of each mode and corner from a sign-off run's path reports (`WORST_PATHS_DIR`, default `build/signoff/ashtabula`); `make worst-paths-demo` must see it refuse cut reports |
 | `make pin-map` | the pin table by edge of the routed block |
 | `make spares` | spare cells by kind and region, their reach, ties and attributes (`CHECK_DB=` a placed database, default the final one) |
 | `make placed-picture` | `doc/pictures/placed.png` from the placed database, spare clusters marked |

@@ -107,4 +107,36 @@ global route's wires. A trial of the route stage on try 3's tree (variant
 3. Try 4
 ========
 
-FILLED IN BELOW
+Try 4 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+b2f6a2f with an empty build folder (``/var/cache/ashtabula/rel11`` on this
+machine), started at 19:09:51. Its stages up to the record's commit, from
+the time stamps of its results and its logs:
+
+=================================  ==========  ===============================================
+Stage                              Ended       Note
+=================================  ==========  ===============================================
+synthesis                          19:14:44    5 minutes
+floorplan and placement            19:24:35    10 minutes; every cell's supply pins on a net
+                                               after global_connect (1,344 dont-touch cells
+                                               lifted for it)
+tree (do-cts)                      20:06:26    41 minutes 50 seconds, peak 2.9 GB
+tree clock window session          20:11:02    4 minutes 36 seconds
+=================================  ==========  ===============================================
+
+In the tree stage the trim took 8 delay buffers out of the core tree
+(``delaybuf_36`` above 4,454 sinks first; on this placement estimate, taken
+before the stage's root padding and repairs, ``delaybuf_34`` did not
+qualify), and the core mean was built at 395.9 ps on the estimate (try 3:
+403.1 ps). The stage's hold repair placed 3,481 buffers for 2,246
+endpoints (try 3: 4,104) and left setup at +1.8 ps (func, estimate). The
+window session then read the core tree at 352.6 to 465.8 ps, a window of
+113.2 ps (try 3: 148.0 ps), and took it to 82.3 ps in four rounds with
+192 swaps (try 3: 109.5 ps with 685); after it, setup read -16.6 ps and
+hold -0.7 ps (func, worst of SS and FF, estimate), for the route stage's
+repairs to take. The lane trees were within 7.6 to 40.7 ps.
+
+The rest of try 4 (shift session, route stage, route gate, detailed
+routing, final stage with the clock ECO, sign-off and the own checks) had
+not run at this record's commit, and the session ends before detailed
+routing can end. The next session takes it on with the same command in the
+same clone; make redoes no stage whose inputs are unchanged.

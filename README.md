@@ -89,8 +89,12 @@ of late core branches in the tree stage (on try 3's tree: 13 buffers,
 then 75.0 ps after the window session) and runs the route stage's clock
 repair in passes (0 nets over the 62.4 ps aim on try 3's tree). Try 4, of
 b2f6a2f, started at 19:09 on 2026-12-27 and was still running at this
-commit; it will not end within this session, and is to be taken on with
-the same command in the same clone, which redoes no finished stage.
+commit: its tree stage took 8 delay buffers out, built the core mean at
+395.9 ps (try 3: 403.1 ps) and ended its window session at 82.3 ps on the
+estimate (try 3: 109.5 ps), with setup at -16.6 ps there for the route
+stage's repairs. It will not end within this session, and is to be taken
+on with the same command in the same clone, which redoes no finished
+stage.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -241,8 +245,9 @@ Open for release 1.1, from runs 17 to 21:
 - Core clock window. The tree stage's delay chain trim (b2f6a2f) has run
   on try 3's tree by hand only, where its trial database read setup
   -21.5 ps and hold -30.1 ps after it (that database's repairs were made
-  for the tree before the trim); try 4 is its first run inside the flow,
-  with the tree stage's timing repair after it. The clock ECO after
+  for the tree before the trim); in try 4, its first run inside the flow,
+  it took 8 buffers out and the window session ended at 82.3 ps on the
+  estimate (setup -16.6 ps there, before the route stage's repairs). The clock ECO after
   detailed routing decides the window on extracted wires; on run 19 it
   reached 75.9 ps from 114.5 ps with no tree cell left to move.
 - Core clock mean: the clock ECO's mean step (225366e) has run on run 19's

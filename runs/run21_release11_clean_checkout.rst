@@ -139,4 +139,10 @@ The rest of try 4 (shift session, route stage, route gate, detailed
 routing, final stage with the clock ECO, sign-off and the own checks) had
 not run at this record's commit, and the session ends before detailed
 routing can end. The next session takes it on with the same command in the
-same clone; make redoes no stage whose inputs are unchanged.
+same clone; make redoes no stage whose inputs are unchanged. The route
+target of ``flow/flow.mk`` holds the global route stage, the route shift
+session, the route gate and detailed routing in one recipe, so a stop
+during detailed routing would make the next ``make`` redo the global route
+stage (about 90 minutes) as well; in that case the recipe's last line
+(``do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc``) is to be run by
+hand in the clone first, and written down here.

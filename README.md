@@ -94,7 +94,10 @@ commit: its tree stage took 8 delay buffers out, built the core mean at
 estimate (try 3: 109.5 ps), with setup at -16.6 ps there for the route
 stage's repairs. It will not end within this session, and is to be taken
 on with the same command in the same clone, which redoes no finished
-stage.
+stage (the route target's recipe holds the global route stage and detailed
+routing together, so a stop during detailed routing is taken on by running
+that recipe's detailed-routing line by hand first; run 21's record says
+how).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

@@ -119,6 +119,7 @@ module ashtabula
   logic [NUM_LANES-1:0][32:0]           lane_word;
   logic [NUM_LANES-1:0]                 lane_not_empty;
   logic [NUM_LANES-1:0]                 lane_full;
+  logic [NUM_LANES-1:0]                 lane_nearly_full;
   logic [NUM_LANES-1:0]                 lane_stopped;
   logic [NUM_LANES-1:0]                 lane_in_reset;
   logic                                 search;
@@ -143,6 +144,7 @@ module ashtabula
       .read_word     (lane_word[lane]),
       .not_empty     (lane_not_empty[lane]),
       .full          (lane_full[lane]),
+      .nearly_full   (lane_nearly_full[lane]),
       .stopped       (lane_stopped[lane]),
       .lane_in_reset (lane_in_reset[lane])
     );
@@ -169,6 +171,7 @@ module ashtabula
     .frame_pulse        (frame_pulse),
     .lane_not_empty     (lane_not_empty),
     .lane_full          (lane_full),
+    .lane_nearly_full   (lane_nearly_full),
     .lane_stopped       (lane_stopped),
     .lane_in_reset      (lane_in_reset),
     .lane_word          (lane_word),

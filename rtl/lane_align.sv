@@ -10,6 +10,7 @@ module lane_align
   input  logic                                    frame_pulse,
   input  logic [NUM_LANES-1:0]                    lane_not_empty,
   input  logic [NUM_LANES-1:0]                    lane_full,
+  input  logic [NUM_LANES-1:0]                    lane_nearly_full,
   input  logic [NUM_LANES-1:0]                    lane_stopped,
   input  logic [NUM_LANES-1:0]                    lane_in_reset,
   input  logic [NUM_LANES-1:0][32:0]              lane_word,
@@ -48,11 +49,13 @@ module lane_align
   logic any_in_reset;
   logic any_empty;
   logic any_full;
+  logic any_nearly_full;
 
   assign all_stopped  = &lane_stopped;
   assign any_in_reset = |lane_in_reset;
   assign any_empty    = !(&lane_not_empty);
   assign any_full     = |lane_full;
+  assign any_nearly_full = |lane_nearly_full;
 
   // ==========================================================================
   // Frame pulse and state
@@ -98,10 +101,10 @@ module lane_align
         buffer_error_next = any_full;
       end
       ALIGNED: begin
-        if (any_in_reset || any_full || underflow) begin
+        if (any_in_reset || any_full || any_nearly_full || underflow) begin
           state_next = SEARCH;
         end
-        buffer_error_next = any_full || underflow;
+        buffer_error_next = any_full || any_nearly_full || underflow;
       end
       default: begin
         state_next = SEARCH;

@@ -17,11 +17,13 @@ module lane_receiver
   output logic [32:0]           read_word,
   output logic                  not_empty,
   output logic                  full,
+  output logic                  nearly_full,
   output logic                  stopped,
   output logic                  lane_in_reset
 );
 
   localparam int DEPTH     = 16;
+  localparam int NEARLY    = 14;
   localparam int POINTER_W = FIFO_PTR_W;
   localparam int ADDRESS_W = POINTER_W - 1;
 
@@ -206,6 +208,29 @@ module lane_receiver
   // first.
   assign not_empty = (write_gray_core != read_gray);
   assign full      = (write_gray_core == {~read_gray[POINTER_W-1:POINTER_W-2], read_gray[POINTER_W-3:0]});
+
+  // Level while aligned
+  // While the core reads once per word period, the lane's copy of the read
+  // pointer is up to two reads behind the core's, so a lane whose buffer is
+  // full stops writing at a level of 14 or 15 as the core sees it and never
+  // reaches 16 there. nearly_full is a level of 14 or more, one cycle later,
+  // and lane_align judges it while aligned, where a lane holds at most eight
+  // words. A level above 16 needs an underflow, which ends the alignment too.
+  pointer_t write_binary_core;
+  pointer_t level;
+
+  always_comb begin
+    write_binary_core[POINTER_W-1] = write_gray_core[POINTER_W-1];
+    for (int bit_index = POINTER_W - 2; bit_index >= 0; bit_index--) begin
+      write_binary_core[bit_index] = write_binary_core[bit_index+1] ^ write_gray_core[bit_index];
+    end
+  end
+
+  assign level = write_binary_core - read_binary;
+
+  always_ff @(posedge core_clk) begin
+    nearly_full <= (level >= pointer_t'(NEARLY));
+  end
 
   // Aligned sample register
   // The lockstep read loads the word at the read pointer here, beside the

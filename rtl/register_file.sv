@@ -230,11 +230,15 @@ module register_file
   end
 
   // The read data is held from the acknowledge until the next access ends,
-  // so the APB side can take it after the acknowledge has crossed.
+  // so the APB side can take it after the acknowledge has crossed. It has no
+  // reset: a core reset that follows the acknowledge leaves the word that the
+  // APB side is about to take, and that side reads it only after an
+  // acknowledge. A request dropped by the reset gets its acknowledge from the
+  // reset's copy of the toggle at edge 3 after the assertion, two core edges
+  // after port_enable falls, so the APB side sees the core not ready no later
+  // and ends that access with PSLVERR.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge_rdata <= '0;
-    end else if (execute_valid) begin
+    if (execute_valid) begin
       acknowledge_rdata <= !read_returns ? 32'd0 : read_nco ? nco_rdata : local_rdata;
     end
   end

@@ -110,7 +110,8 @@
       "+test=interferer +seed=8",
       "+test=plateau +seed=9",
       "+test=zero +seed=10",
-      "+test=fullscale +seed=11"
+      "+test=fullscale +seed=11",
+      "+test=lane-fast +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -190,3 +190,15 @@ says    = "FAIL: long window, beam"
 name    = "pulse_registered_twice"
 patch   = "tests/faults/pulse_registered_twice.patch"
 fails   = "bench:run/test=restart,seed=2"
+
+# Aligned overflow judged at level 16 only
+[[fault]]
+name    = "overflow_unseen_while_aligned"
+patch   = "tests/faults/overflow_unseen_while_aligned.patch"
+fails   = "bench:run/test=lane-fast,seed=12"
+
+# Register read data cleared by the core reset
+[[fault]]
+name    = "read_data_cleared_by_reset"
+patch   = "tests/faults/read_data_cleared_by_reset.patch"
+fails   = "bench:run/test=resets,seed=3"

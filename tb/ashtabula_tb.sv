@@ -383,10 +383,12 @@ module ashtabula_tb;
   // ==========================================================================
   longint lane_period_ps;
   longint lane_half_ps;
+  longint lane_clock_ps     [4];  // each lane's own period, lane_period_ps unless a test moves it
   longint lane_next_rise_ps [4];
   longint lane_rise_ps      [4];
   longint lane_delay_ps     [4];
   longint lane_e0_ps        [4];  // edge that captures the marker, word 0 launches there
+  int     lane_word_base    [4];  // word launched at lane_e0_ps once a period change has moved it
   bit     lane_armed        [4];
   int     lane_word_total;
   int     lane_word_first;        // case word of lane word 0, for the second session
@@ -398,12 +400,13 @@ module ashtabula_tb;
     longint k;
     if (!lane_armed[lane])
       return {1'b1, IDLE_WORD};
-    offset = edge_ps - lane_e0_ps[lane] + lane_period_ps;
+    offset = edge_ps - lane_e0_ps[lane] + lane_clock_ps[lane];
     if (offset < 0)
       return {1'b1, IDLE_WORD};
-    k = offset / lane_period_ps - 1;
+    k = offset / lane_clock_ps[lane] - 1;
     if (k < 0)
       return {1'b1, MARKER_WORD};
+    k = k + lane_word_base[lane];
     if (k < lane_word_total && lane_words_computed)
       return long_window_word(lane, int'(k));
     if (k < lane_word_total)
@@ -419,29 +422,42 @@ module ashtabula_tb;
   task automatic run_lane(input int lane);
     logic [32:0] word;
     longint edge_ps;
+    longint half_ps;
     lane_clk[lane] = 1'b0;
     forever begin
       while (now_ps() < lane_next_rise_ps[lane])
         wait_ps(lane_next_rise_ps[lane] - now_ps());
       edge_ps = now_ps();
+      half_ps = lane_clock_ps[lane] / 2;
       lane_rise_ps[lane] = edge_ps;
-      lane_next_rise_ps[lane] = edge_ps + lane_period_ps;
-      if (lane_armed[lane] && ((edge_ps - lane_e0_ps[lane]) % lane_period_ps) != 0)
+      lane_next_rise_ps[lane] = edge_ps + lane_clock_ps[lane];
+      if (lane_armed[lane] && ((edge_ps - lane_e0_ps[lane]) % lane_clock_ps[lane]) != 0)
         fail($sformatf("lane %0d edge off its word grid", lane));
       word = lane_word_at(lane, edge_ps);
       lane_clk[lane] = 1'b1;
-      if (lane_delay_ps[lane] < lane_half_ps) begin
+      if (lane_delay_ps[lane] < half_ps) begin
         wait_ps(lane_delay_ps[lane]);
         drive_lane(lane, word);
-        wait_ps(lane_half_ps - lane_delay_ps[lane]);
+        wait_ps(half_ps - lane_delay_ps[lane]);
         lane_clk[lane] = 1'b0;
       end else begin
-        wait_ps(lane_half_ps);
+        wait_ps(half_ps);
         lane_clk[lane] = 1'b0;
-        wait_ps(lane_delay_ps[lane] - lane_half_ps);
+        wait_ps(lane_delay_ps[lane] - half_ps);
         drive_lane(lane, word);
       end
     end
+  endtask
+
+  // A new period starts at the lane's next edge. An armed lane goes on with
+  // the next word, one word per edge, on a grid of the new period.
+  task automatic lane_set_period(input int lane, input longint period_ps);
+    @(posedge lane_clk[lane]);
+    if (lane_armed[lane]) begin
+      lane_word_base[lane] += int'((lane_next_rise_ps[lane] - lane_e0_ps[lane]) / lane_clock_ps[lane]);
+      lane_e0_ps[lane] = lane_next_rise_ps[lane];
+    end
+    lane_clock_ps[lane] = period_ps;
   endtask
 
   // Move a lane's edges onto the grid e0 + m * period, stretching at most one
@@ -722,6 +738,7 @@ module ashtabula_tb;
       link_marker_ps[lane] = edge_zero - lead_ps - ahead_ps[lane];
       lane_delay_ps[lane] = delay_ps[lane];
       lane_e0_ps[lane] = link_marker_ps[lane];
+      lane_word_base[lane] = 0;
       lane_set_grid(lane, link_marker_ps[lane]);
       lane_armed[lane] = 1'b1;
     end
@@ -1657,7 +1674,7 @@ module ashtabula_tb;
           reset_pulse(kind);
         end
       join
-      if (completed && kind == 0 && !error && !write && rdata !== old_value && rdata !== 32'h0)
+      if (completed && kind == 0 && !error && !write && rdata !== old_value)
         fail($sformatf("%s: read returned %h", what, rdata));
       if (verbose)
         note($sformatf("%s: access %s, PSLVERR %b, %0d waits, word %h", what, completed ? "completed" : "abandoned",
@@ -1716,6 +1733,71 @@ module ashtabula_tb;
       shadow_start = start_value;
     end
     write_read_pairs(what, 1);
+  endtask
+
+  // Core reset swept across a read. The access must end with PSLVERR or
+  // return the value from before the reset. Every value written has its top
+  // bit set, because read data cleared by the reset would read 0 and pass for
+  // a register still at its reset value.
+  localparam longint READ_SWEEP_STEP_PS = 1500;
+  localparam longint READ_SWEEP_SPAN_PS = 45000;
+
+  int read_sweep_errors;
+  int read_sweep_values;
+  int read_sweep_wrong;
+
+  task automatic core_reset_during_read(input logic [11:0] address, input logic [31:0] value,
+                                        input longint offset_ps);
+    logic [31:0] rdata;
+    logic error;
+    string name;
+    name = (address == ADDR_ID) ? "ID" : (address == ADDR_THRESHOLD) ? "THRESHOLD"
+           : $sformatf("NCO_FREQ[%0d]", (address - ADDR_NCO) >> 2);
+    if (address != ADDR_ID)
+      reg_write(address, value);
+    apb_idle_cycles(1);
+    fork
+      apb_read(address, rdata, error);
+      begin
+        wait_ps(offset_ps);
+        set_core_reset(1'b0);
+        wait_ps(CORE_RESET_CYCLES * core_period_ps + 100);
+        set_core_reset(1'b1);
+      end
+    join
+    if (error === 1'b1)
+      read_sweep_errors++;
+    else if (rdata === value)
+      read_sweep_values++;
+    else begin
+      read_sweep_wrong++;
+      fail($sformatf("core reset %0d ps after the setup phase of a read of %s: PSLVERR %b, PRDATA %h, expected PSLVERR or %h",
+                     offset_ps, name, error, rdata, value));
+    end
+    wait_ps(APB_AFTER_CORE_PS);
+    apb_idle_cycles(1);
+  endtask
+
+  task automatic read_sweep();
+    logic [11:0] nco_address;
+    longint offset;
+    read_sweep_errors = 0;
+    read_sweep_values = 0;
+    read_sweep_wrong = 0;
+    for (longint point = 0; point * READ_SWEEP_STEP_PS <= READ_SWEEP_SPAN_PS; point++) begin
+      offset = point * READ_SWEEP_STEP_PS + random_range(0, 999);
+      nco_address = ADDR_NCO + 12'(4 * random_range(0, 15));
+      core_reset_during_read(ADDR_ID, EXPECTED_ID, offset);
+      core_reset_during_read(ADDR_THRESHOLD, 32'h800 | (random_word() & 32'h7FF), offset);
+      core_reset_during_read(nco_address, 32'h8000_0000 | random_word(), offset);
+    end
+    check(read_sweep_wrong == 0,
+          $sformatf("core reset 0 to %0d ns after the setup phase of reads of ID, THRESHOLD and NCO_FREQ: %0d with PSLVERR, %0d with the value from before the reset, %0d wrong",
+                    READ_SWEEP_SPAN_PS / 1000 + 1, read_sweep_errors, read_sweep_values, read_sweep_wrong));
+    shadow_clear();
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID after the read sweep");
+    check_shadow("after the read sweep");
+    write_read_pairs("after the read sweep", 2);
   endtask
 
   // ==========================================================================
@@ -1821,6 +1903,9 @@ module ashtabula_tb;
           reset_during_access(kind, direction, offset + random_range(0, step - 1), int'(random_range(0, 1)));
       end
     end
+
+    // ---- core reset swept across reads of ID and of written registers
+    read_sweep();
 
     // ---- APB reset alone in mid-traffic: reports and registers untouched
     read_config();
@@ -2449,6 +2534,89 @@ module ashtabula_tb;
   endtask
 
   // ==========================================================================
+  // Fast lane run
+  // ==========================================================================
+  // One lane's clock runs 25% fast from about 300 core cycles after the
+  // release. It then gains one word on the lockstep reads every four word
+  // periods and fills its buffer within about 60 word periods.
+  localparam int LANE_FAST_LIMIT_PERIODS = 100;
+
+  task automatic test_lane_fast();
+    logic [31:0] status;
+    longint change_ps;
+    longint limit_ps;
+    longint aligned_ps;
+    longint latency;
+    real ahead_words;
+    int fast_lane;
+
+    power_on();
+
+    // ---- normal link start
+    reg_write(ADDR_THRESHOLD, 32'h0);
+    reg_write(ADDR_START, 32'd2);
+    reg_write(ADDR_LENGTH, 32'd1);
+    reg_write(ADDR_SHIFT, 32'd1);
+    reg_write(ADDR_STATUS, 32'h0000_000E);
+    fill_quiet_words(4 * 64);
+    plan_random_link(first_free_pulse_cycle(), 4, 2000, 14000);
+    expect_quiet_reports(1);
+    start_frames(link_pulse_cycle, 144, 1);
+    wait_core_cycles(link_pulse_cycle + 2 + 240 - core_cycle);
+    expect_reg(ADDR_STATUS, 32'hFF, 32'h01, "aligned before the lane clock changes");
+
+    // ---- one lane 25% fast, kept there
+    fast_lane = int'(random_range(0, 3));
+    ahead_words = real'(link_marker_ps[link_last_lane] - link_marker_ps[fast_lane]) / real'(lane_period_ps);
+    lane_set_period(fast_lane, lane_period_ps * 4 / 5);
+    change_ps = lane_e0_ps[fast_lane];
+    limit_ps = change_ps + LANE_FAST_LIMIT_PERIODS * lane_period_ps;
+    note($sformatf("lane %0d, %0.2f words ahead of the last lane (%0d), runs at %0d ps from %0.3f ns, %0d core cycles after the release",
+                   fast_lane, ahead_words, link_last_lane, lane_clock_ps[fast_lane], real'(change_ps) / 1000.0,
+                   (change_ps - core_edge_ps(link_pulse_cycle + 2)) / core_period_ps));
+
+    // ---- poll STATUS until the overflow shows
+    aligned_ps = -1;
+    status = 32'h0;
+    apb_idle_cycles(1);
+    while (status[STATUS_BUFFER_ERROR] !== 1'b1 && now_ps() < limit_ps) begin
+      read_status(status);
+      if (status[STATUS_ALIGNED] === 1'b1)
+        aligned_ps = now_ps();
+    end
+    if (status[STATUS_BUFFER_ERROR] !== 1'b1)
+      fail($sformatf("lane %0d 25%% fast: no buffer_error within %0d word periods of the change, STATUS %h, aligned until %0.3f ns",
+                     fast_lane, LANE_FAST_LIMIT_PERIODS, status, real'(aligned_ps) / 1000.0));
+    else
+      check(status[7:0] === 8'h04,
+            $sformatf("lane %0d 25%% fast: STATUS %h %0.1f word periods after the change, last seen aligned %0.1f word periods after it",
+                      fast_lane, status, real'(now_ps() - change_ps) / real'(lane_period_ps),
+                      real'(aligned_ps - change_ps) / real'(lane_period_ps)));
+    wait_reports(link_pulse_cycle + 2 + 3 * 144 + 3000, "window before the overflow");
+    latency = (report_count > expected_base) ? report_cycle[expected_base] - link_pulse_cycle - 144 * 2 : -1;
+    wait_core_cycles(100);
+    close_reports("window before the overflow");
+    check(latency == FRAME_TO_REPORT_CYCLES,
+          $sformatf("first link start: frame pulse to first report %0d core cycles, planned release gives %0d",
+                    latency, FRAME_TO_REPORT_CYCLES));
+
+    // ---- lane back at its rate, flag cleared, a new link start
+    lane_set_period(fast_lane, lane_period_ps);
+    stop_lanes();
+    apb_idle_cycles(1);
+    reg_write(ADDR_STATUS, 32'h0000_0004);
+    expect_reg(ADDR_STATUS, 32'hFF, 32'h00, "W1C clears buffer_error, the block waits for new markers");
+    short_prepare(1, 1, 256, 268, 1'b0);
+    plan_random_link(first_free_pulse_cycle(), 4, 2000, 14000);
+    short_session("link start after the overflow", latency);
+    read_status(status);
+    check(status[7:0] === 8'h01, $sformatf("link start after the overflow: STATUS %h", status));
+    check(latency == FRAME_TO_REPORT_CYCLES,
+          $sformatf("link start after the overflow: frame pulse to first report %0d core cycles, planned release gives %0d",
+                    latency, FRAME_TO_REPORT_CYCLES));
+  endtask
+
+  // ==========================================================================
   // Back-pressure run
   // ==========================================================================
   // A short session with a pulse every 8 sample periods. The windows of the
@@ -2951,6 +3119,8 @@ module ashtabula_tb;
       lane_armed[lane] = 1'b0;
       lane_delay_ps[lane] = 2000;
       lane_e0_ps[lane] = 0;
+      lane_word_base[lane] = 0;
+      lane_clock_ps[lane] = lane_period_ps;
       lane_rise_ps[lane] = 0;
       lane_next_rise_ps[lane] = random_range(1000, lane_period_ps);
     end
@@ -2970,6 +3140,7 @@ module ashtabula_tb;
       "resets":   test_resets();
       "apb":      test_apb();
       "backpressure": test_backpressure();
+      "lane-fast": test_lane_fast();
       "long-window": test_long_window();
       default:    test_cases();
     endcase

@@ -15,8 +15,9 @@ Each finding is given in the following table with its failing case, its
 severity, the fix that is now in the specification or the reason for none, and
 the run that covers it. The testbench runs are named by their test:
 workload, restart, resets, apb, backpressure, session2, burst-beam5,
-interferer, plateau, zero and fullscale. The last six replay the model's cases
-in tests/cases and check every report against the reference model. All of them
+interferer, plateau, zero, fullscale and lane-fast. The six from session2 to
+fullscale replay the model's cases in tests/cases and check every report
+against the reference model. All of them
 pass on the RTL, last in the bench of run 15b (6d75e9a), and the restart
 run passes on the final netlist, last in run 15a. The long-window run, an own check of
 ``make signoff`` that no bench run of the sign-off command names, covers

@@ -127,6 +127,13 @@ specification sets the mean arrival of the core and lane trees at 335 to
 within an 80 ps window, and the registers on port paths within 30 ps of the
 mean.
 
+The lane clocks must be frequency-locked to core_clk / 36. After a release a
+lane may fall behind by at most edge 0 - t_M - 34.46 ns (0.90 ns with the
+pulse at the earliest end of its window, 2.29 ns at the payload's aim of
+F0 + 69.3 ns), with edge 0, t_M and F0 as defined in the Ashtabula
+specification, section Frame-pulse window. A lane that falls further behind
+ends the alignment with buffer_error.
+
 The run 13 figures are given in the following table. They are from the
 project's clock report (``make clock-report`` within ``make signoff``) on the
 extracted parasitics of the slow corner (SS) and the fast corner (FF). The
@@ -301,7 +308,9 @@ for a link start:
 5. Drive the frame pulse in the window of section 6.
 
 A reset of a lane or of the core drops the alignment of all four lanes, and
-the next release then needs a new marker on every lane.
+the next release then needs a new marker on every lane. After an align_error
+or a buffer_error, a marker that reaches its port at least 12 lane word
+periods (391 ns) after the error is accepted.
 
 
 6. Frame-pulse window

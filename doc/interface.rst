@@ -308,8 +308,9 @@ Once rpt_valid is 1, it stays 1 and rpt_data stays unchanged until the
 transfer. The only exception is a core reset, after which rpt_valid falls at an
 edge given in the specification, section Reset sequence. rpt_valid does not
 depend on rpt_ready, and rpt_ready may be held low for any time. Reports can
-move in consecutive cycles. rpt_valid may fall for a cycle between two reports
-while the queue refills its output registers.
+move in consecutive cycles. rpt_valid may fall for one cycle between two
+reports while the queue refills its output registers, and for two cycles when a
+report is written into the queue in the cycle of the transfer before them.
 
 Reports leave in the order in which they were written. The order of writing and
 the number of reports per window are given in the specification, section Report
@@ -561,7 +562,9 @@ specification, section Numerics, and the windows in section Search window.
      - lane_in_reset
      - RO
      - lane resets
-     - bit 4+N is 1 while laneN_rst_n is seen asserted in the core
+     - bit 4+N is 1 while laneN_rst_n is seen asserted in the core. It rises
+       within three core cycles of laneN_rst_n falling and falls within three
+       core cycles after lane edge 2 after the release.
    * - DROP_COUNT
      - [15:0]
      - drop_count
@@ -699,10 +702,12 @@ testbench must accept either outcome.
      - The open windows close without a report and new windows are latched,
        as given in the specification, section Search window.
    * - lane reset during traffic
-     - The alignment of all four lanes ends without a buffer error. Hypotheses
-       already in the data path finish, and a window that they close is
-       reported. Windows still open get no report and are cleared by the next
-       release.
+     - The alignment of all four lanes ends without a buffer error. Slots of
+       the last lockstep read that come after the core has seen the lane
+       reset, within three core cycles of laneN_rst_n falling, are not
+       issued. Hypotheses already in the data path finish, and a window that
+       they close is reported. Windows still open get no report and are
+       cleared by the next release.
    * - core reset during a report transfer
      - The last transfer completes at the edge given in the specification,
        section Reset sequence. Reports still in the queue are lost.

@@ -102,9 +102,9 @@ apb_clk       100 MHz      10.0 ns     system bus, west end
 ============  ===========  ==========  ================================================
 
 One lane word period is exactly 36 core cycles, and one sample period (one
-sample of each of the 16 beams) is 144 core cycles. The lane clocks are
-frequency-locked to core_clk / 36 at the payload, so the elastic buffers take
-up lane phase and skew only.
+sample of each of the 16 beams) is 144 core cycles. The lane clocks must be
+frequency-locked to core_clk / 36, so the elastic buffers take up lane phase
+and skew only.
 
 Two modes are timed. In ``func`` every clock port carries its own clock. In
 ``shift`` one 100 MHz test clock (``scan_clk`` in the constraints) drives all six
@@ -339,7 +339,7 @@ Quantity        Width            Largest magnitude                 Bound
 S_k re, im      25 bits signed   256 x 32,258 = 8,258,048          2^24 = 16,777,216
 E               24 bits          8,258,048                         2^24
 F               26 bits          768 x 32,258 = 24,774,144         2^26 = 67,108,864
-TEF             50 bits          about 2.5 x 10^14                 2^50
+TEF             50 bits          about 6.1 x 10^14                 2^50
 C re, im        26 bits signed   about 2.48 x 10^7                 2^25
 M               51 bits          about 6.1 x 10^14                 2^51
 ==============  ===============  ================================  ==================
@@ -453,9 +453,9 @@ new window has reached the peak tracker before its latch. The read of index
 window_base comes no earlier than the latch cycle, so the first hypothesis of
 the window reaches the peak tracker at least 2 x 144 + 68 = 356 core cycles
 after the latch (section 5.2). WINDOW_LENGTH = 0
-means no window and no report. A window that is still open at the next latch
-closes without a report, so WINDOW_START + WINDOW_LENGTH is kept below the
-pulse interval, with a few sample periods to spare for the pipeline.
+means no window and no report. A latch before the cycle in which a window's
+report is written closes that window without a report, so WINDOW_START +
+WINDOW_LENGTH + 2 must be at most the pulse interval in sample periods.
 
 7.2 Peak, ties and plateaus
 ---------------------------
@@ -532,8 +532,11 @@ straight from the port into a 16-word by 33-bit elastic buffer clocked by
 laneN_clk. The marker itself is not written. The write pointer crosses to
 core_clk as a 5-bit Gray count through two flops, and the read pointer returns
 the same way. The Gray registers feed the first synchronizer flop with no logic
-between. Overflow is judged on the core side from the synchronized write
-pointer, and a lane whose buffer is full stops writing.
+between. A lane whose buffer is full, judged against its own copy of the read
+pointer, stops writing. Overflow is judged on the core side from the
+synchronized write pointer. While the core reads once per word period, the
+lane's copy of the read pointer is up to two reads behind the core's, so a
+full buffer shows the core a level of 14 or 15 while aligned.
 
 8.2 Search handshake
 --------------------
@@ -583,9 +586,9 @@ edge 0 be the core edge that registers the pulse. The outcome is as follows:
   release then needs a new marker on every lane.
 * In ALIGNED the pulse latches a new window (section 7.1).
 
-While armed or aligned, a lane at level 16 (overflow), and while aligned, a lane
-at level 0 at a read (underflow), sets STATUS.buffer_error and the block
-returns to SEARCH. A lane reset returns it to SEARCH without an error flag.
+While armed, a lane at level 16, and while aligned, a lane at level 14 or more
+(overflow) or at level 0 at a read (underflow), sets STATUS.buffer_error and
+the block returns to SEARCH. An aligned lane holds at most eight words. A lane reset returns it to SEARCH without an error flag.
 
 The time from edge 0 to the aligned sample is two core cycles at every release,
 so the frame-pulse-to-sample latency never changes between link restarts.
@@ -645,9 +648,12 @@ Latest        F0 + 70.72 ns  first possible t_M (F0) plus 70.72 ns at d = 2.0 ns
 This leaves 2.81 ns, at least three core edges, for the frame timing's own
 error, and the payload aims at F0 + 69.3 ns. The other three lanes may be up to
 four words ahead of the last one. The earliest lane then holds at most seven
-words at the release, well within its 16. In RTL simulation, with ideal clocks
-and no wire delay, the earliest end is 34.35 ns after t_M, so the same bounds
-hold there with more room.
+words at the release, well within its 16. After a release a lane may fall
+behind by at most edge 0 - t_M - 34.46 ns (0.90 ns with the pulse at the
+earliest end of its window, 2.29 ns at the payload's aim of F0 + 69.3 ns). A
+lane that falls further behind ends the alignment with buffer_error. In RTL
+simulation, with ideal clocks and no wire delay, the earliest end is 34.35 ns
+after t_M, so the same bounds hold there with more room.
 
 The testbench derives frame_pulse from its own frame-timing counter, never from
 the lane data. It measures the lane latency as the time from word 0 at the last
@@ -772,7 +778,9 @@ the core arms within a few core cycles, the lane sees search low at edge 7,
 lowers stopped at edge 8 and accepts a marker at edge 9. A marker at an earlier
 edge is ignored and the lane keeps waiting. After a core reset, or after any
 combination of resets, a marker that reaches its port at least 12 lane word
-periods (391 ns) after the last reset port has risen is accepted.
+periods (391 ns) after the last reset port has risen is accepted. After an
+align_error or a buffer_error, a marker that reaches its port at least 12 lane
+word periods (391 ns) after the error is accepted.
 
 
 10. Crossings

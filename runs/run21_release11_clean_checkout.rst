@@ -1,5 +1,5 @@
 =====================================================================
-Run 21: release 1.1 from a clean checkout (in progress)
+Run 21: release 1.1 from a clean checkout (ended without a verdict)
 =====================================================================
 
 Run 21 is the release run of 1.1: ``make signoff SIGNOFF_ARGS=--record``
@@ -24,7 +24,10 @@ Try     Commit    Started, stopped        Why stopped
                                           repair left a pin at 73.8 ps on the global
                                           route's wires (section 1); both addressed in
                                           b2f6a2f (section 2)
-4       b2f6a2f   19:09                   the release candidate (section 3)
+4       b2f6a2f   19:09, in detailed          the session stopped during detailed routing,
+                  routing                 and the machine was replaced before the next
+                                          session, with the clone and its build folder
+                                          (section 4)
 ======  ========  ======================  =================================================
 
 1. Tries 2 and 3: the tree of main's placed block
@@ -146,3 +149,16 @@ during detailed routing would make the next ``make`` redo the global route
 stage (about 90 minutes) as well; in that case the recipe's last line
 (``do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc``) is to be run by
 hand in the clone first, and written down here.
+
+4. End of try 4
+===============
+
+Try 4 passed its route gate at about 22:23 (func and shift SS +24.8 ps, TT
++14.7 ps, FF +4.3 ps on the global route's wires, after a hold repair of
+2,189 endpoints with 2,367 buffers and a route shift session of 922
+buffers), and detailed routing had started when the session stopped. The
+next session found a replaced machine without the clone or its build
+folder, so try 4 has no routed block and no verdict, and its stage times
+after the tree stage were read from its logs while it ran and are not kept. Release 1.1 was
+then deferred for two RTL faults, and run 22 lays out the mended RTL with
+the same flow.

@@ -77,34 +77,38 @@ in 250 s; run 19's own, with four more rounds that were undone, took
 19's tree, passed the route gate (hold +5.2 ps at FF on the global route's
 wires, every clock pin at 64.6 ps or less there against the 62.4 ps aim).
 
-The release run (run 21, `runs/run21_release11_clean_checkout.rst`) is
-`make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build
-folder. Three tries were stopped for causes found meanwhile: the spare
-supplies (4d828e6), a window session that spent 45 minutes in one round
-(b678bdc), and, on main's own placed block, a tree whose builder had put
-about 4,450 core sinks 45 ps late behind its delay buffers (window 109.5 ps
-on the estimate after the window session) with one clock net left at
-73.8 ps on the global route's wires. b2f6a2f takes such delay buffers out
-of late core branches in the tree stage (on try 3's tree: 13 buffers,
-then 75.0 ps after the window session) and runs the route stage's clock
-repair in passes (0 nets over the 62.4 ps aim on try 3's tree). Try 4, of
-b2f6a2f, started at 19:09 on 2026-12-27 and was still running at this
-commit: its tree stage took 8 delay buffers out, built the core mean at
-395.9 ps (try 3: 403.1 ps) and ended its window session at 82.3 ps on the
-estimate (try 3: 109.5 ps), with setup at -16.6 ps there for the route
-stage's repairs. It will not end within this session, and is to be taken
-on with the same command in the same clone, which redoes no finished
-stage (the route target's recipe holds the global route stage and detailed
-routing together, so a stop during detailed routing is taken on by running
-that recipe's detailed-routing line by hand first; run 21's record says
-how).
+Release 1.1's release run (run 21, `runs/run21_release11_clean_checkout.rst`)
+ended without a verdict: its fourth try, of b2f6a2f, passed the route gate
+(hold +4.3 ps at FF on the global route's wires) and was in detailed
+routing when the session stopped, and the machine was replaced with its
+clone and build folder before the next. Release 1.1 is deferred behind the
+two RTL faults below.
+
+Two faults of the frozen RTL are in release 1.0 and mended on main in
+c6c0f51. A lane whose buffer filled while aligned (a lane clock running
+fast) was never reported, because the lane's lagging copy of the read
+pointer stops its writes at a level of 14 or 15 as the core sees it; the
+block now ends the alignment with buffer_error at a level of 14 or more
+while aligned (specification, section Release). An APB read acknowledged
+just before a core reset completed with 0 and no PSLVERR, because the core
+reset cleared the held read data; that register now has no reset. The bench
+run lane-fast (one lane clock 25% fast after a release) and a sweep in the
+resets run (core reset 0 to 46 ns into reads of ID, THRESHOLD and NCO_FREQ)
+fail on release 1.0's RTL and pass on main, and the sign-off faults check
+plants both faults again (`tests/faults/overflow_unseen_while_aligned.patch`,
+`tests/faults/read_data_cleared_by_reset.patch`). Run 22
+(`runs/run22_mended_rtl.rst`) lays out the mended RTL with main's flow:
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of c6c0f51 with an
+empty build folder, started at 06:06 on 2026-12-28. The table below is
+release 1.0's until that run's verdict, and no layout of the mended RTL is
+signed off at this commit.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, func | no negative slack | +7.8 ps at SS | run 13, `signoff` slack |
-| Hold, func | no negative slack | +2.5 ps at FF | run 13, `signoff` slack |
-| Setup, shift | no negative slack | +843.5 ps at SS | run 13, `signoff` slack |
-| Hold, shift | no negative slack | +2.5 ps at FF, +6.7 ps at TT, +9.7 ps at SS | run 13, `signoff` slack |
+| Setup, func | no negative slack | +7.8 ps at SS (estimate) | run 13, `signoff` slack |
+| Hold, func | no negative slack | +2.5 ps at FF (estimate) | run 13, `signoff` slack |
+| Setup, shift | no negative slack | +843.5 ps at SS (estimate) | run 13, `signoff` slack |
+| Hold, shift | no negative slack | +2.5 ps at FF (estimate), +6.7 ps at TT, +9.7 ps at SS (estimate) | run 13, `signoff` slack |
 | Core clock insertion | 335-365 ps mean at SS | 349.0 ps | run 13, clock report on extracted parasitics |
 | Core clock window | 80 ps | 72.3 ps at SS, 59.3 ps at FF (98.5 and 67.9 ps in run 11) | run 13, clock report on sign-off's extraction |
 | Port registers | within 30 ps of the mean | core 27.7 ps, lanes 4.8 to 16.7 ps at SS | run 13, clock report |
@@ -112,8 +116,8 @@ how).
 | Clock slew | 60 ps at TT (`signoff`) | worst 29.3 ps, no register clock pin over | run 13, `signoff` clocks |
 | Data slew | 0.32 ns at SS | worst 0.2823 ns, no pin over | run 13, `signoff` electrical |
 | Gray-bus bounds | 600 ps, 250 ps skew | longest bit 326.5 ps, largest skew 212.9 ps, both corners | run 13, Gray-bus table |
-| Static IR drop | 2% per rail, 50 um bump feed points | VDD 1.56% (10.9 mV), VSS 1.94% (13.6 mV) | run 13, `signoff` ir |
-| Power | | 67.1 mW on the workload at 0.9042 ns | run 13, `signoff` power |
+| Static IR drop | 2% per rail, 50 um bump feed points | VDD 1.56% (10.9 mV, estimate), VSS 1.94% (13.6 mV, estimate) | run 13, `signoff` ir |
+| Power | | 67.1 mW on the workload at 0.9042 ns (estimate) | run 13, `signoff` power |
 | Routing, DRC, LVS | clean | pass (ASAP7 has no antenna rules) | run 13 |
 | Equivalence, final to synthesized | proved | pass | run 13 |
 | RTL against the final netlist | match | pass | run 13, `signoff` rtl |
@@ -137,6 +141,11 @@ how).
 | Lane latency | at most 70.53 ns | 51.0 ns | run 13, bench |
 | Frame-to-sample spread | 0 cycles | 0 | run 13, bench |
 
+The figures marked as estimates rest on the SRAM macros' Liberty view, which
+exists at the typical corner only and is derated by 10% in place of views at
+SS and FF, and on the macro power built on that view, which feeds the static
+drop, as the Ashtabula integration notes, section SRAM models, state.
+
 Cells per unit at placement (run 5): combiner columns 8,439 to 8,569 each
 (51,112 in all), lag correlator centre 11,427, pre-compensation 9,322,
 repetition buffer 5,481, peak tracker 2,427, lane receivers 1,812 to 1,814
@@ -147,10 +156,12 @@ each, lane alignment 1,307, register file 1,091, report queue 759, APB slave
 
 RTL freeze is declared at commit 4f1ccd1, and every run from run 5 to run
 16 uses that RTL. A later RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit. The one change since is the
-48 spare-cell clusters of commits 0adb59d and 9612385, for the finding that
-release 1.0 has no spare cells (design review, F1); it adds cells with tied
-inputs and open outputs and changes no function. The outline followed the
+finding or a failing test, named in its commit. Two changes have been made
+since. The 48 spare-cell clusters of commits 0adb59d and 9612385, for the
+finding that release 1.0 has no spare cells (design review, F1), add cells
+with tied inputs and open outputs and change no function. Commit c6c0f51
+mends the aligned overflow and the read data cleared by a core reset, for
+the failing bench runs lane-fast and resets. The outline followed the
 synthesized area until run 16: die 432.989 x 111.247 um (48,169 um2), core
 428.922 x 106.920 um (45,860 um2), utilization 54.2% at the floorplan
 (run 9). Derived again with the spares, it would grow to 48,503 um2 against

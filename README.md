@@ -235,8 +235,9 @@ choose (run 17), which no routed block has confirmed yet. The cell count stays a
 50,000, though the command's size check passes, so it is listed here only.
 Sign-off's clock_skew figure reads 94.1 ps; it is a figure of the command,
 not held to a limit, and the project holds the specification's 80 ps as the
-spread of the sinks' arrivals (own clock report). The bench's runs take
-about 53 to 59 s in all against the command's advice of 40 s (its bench
+spread of the sinks' arrivals (own clock report). The bench's twelve runs
+take about 72 s in all (run 22's function checks; 53 to 59 s for the
+eleven of release 1.0) against the command's advice of 40 s (its bench
 check passes with a note): a profile of the workload run put 84.5% of the
 simulator's instructions in the design's own logic, clock-gate latch models
 included, and 0.35% in the bench, and no run waits past its last check

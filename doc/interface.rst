@@ -720,8 +720,9 @@ testbench must accept either outcome.
        side
      - Error response with no wait state, and no effect (5.2).
    * - APB access in progress when core_rst_n is asserted
-     - Completes with an error or normally (order free). Every register ends
-       at its reset value in both cases.
+     - Completes with an error or normally (order free). A read that
+       completes normally returns the value from before the reset. Every
+       register ends at its reset value in both cases.
    * - APB access in the first cycle after core_rst_n is released
      - Error response until the release is seen on the APB side, then normal,
        as given in the specification, section Minimum length and first

@@ -70,3 +70,49 @@ lock,design,bench,coverage,mutants,faults``, -j 6, beside the flow, 20 min
 The mutants check leaves the same four survivors as release 1.0's bench
 (the README lists them). The four-state reset simulation (``make
 four-state``) passes with the read data register unreset.
+
+Gate-level runs: the sign-off gatesim check with the twelve-run bench, on
+run 22's synthesized netlist (``1_2_yosys.v`` of c6c0f51, copied into a
+scratch clone of main at c8ab411, ``--only gatesim``, -j 4, 9 min 37 s),
+passed all twelve runs from the three random starts and from all ones,
+lane-fast and resets included. Its final-netlist half could not run there
+(no routed database yet), so the check as a whole read ERROR; the final
+netlist is judged by the gatesim check inside run 22's own sign-off, with
+the bench of c6c0f51 (eleven runs).
+
+3. The flow
+===========
+
+Stages of run 22 up to this record's commit, from the time stamps of its
+results and logs (the clone is ``/var/cache/ashtabula/rel12`` on this
+machine):
+
+=================================  ==========  ===============================================
+Stage                              Ended       Note
+=================================  ==========  ===============================================
+synthesis                          06:10:49    4 min 46 s; 91,259 cells, 13,448 um2 without
+                                               the macros (run 19's RTL: 90,891, 13,425)
+floorplan and placement            06:19:02    8 min 13 s
+tree (do-cts)                      06:52:21    33 min 18 s, peak 2.9 GB; the delay chain
+                                               trim took 2 buffers out, core mean built at
+                                               371.5 ps on the estimate, 3,528 hold buffers
+tree clock window session          06:54:25    12 swaps in two rounds, core window 90.7 to
+                                               69.7 ps on the estimate (try 4 of run 21:
+                                               113.2 to 82.3 ps); setup and hold 0.0 ps
+tree shift session                 06:56:50    690 hold buffers
+=================================  ==========  ===============================================
+
+The global route stage then read no overflow; its route clock repair
+needed a second pass for one net and ended with no buffer-driven tree net
+over the 62.4 ps aim, but with the worst pin at 85.7 ps on the global
+route's wires at ``clkbuf_0_core_clk/A`` (run 21's try 4: 81.5 ps at the
+same pin). That net, ``core_clk_root2737``, is driven by the clock port's
+root buffer (``core_clk_root2746``, BUFx12 at 224.8, 45.1 um), whose input
+comes from the port, and the route repair leaves it alone (its net search
+skips a driver fed by a port). Its two loads are the core tree's first
+buffer and a delay buffer, about 30 um away on either side. On run 19's
+block the same pin read 32.6 ps on the global route and 24.7 ps
+extracted; sign-off's electrical check and the own clock-slew check judge
+it on extracted wires. repair_design took 1,668 s, and the setup repair
+ended at +0.196 ps (161 s, func, global route's wires); the hold repair
+faced 2,528 endpoints.

@@ -246,13 +246,12 @@ by a project fault is only the APB ready output; the four-state
 simulation's own demonstration covers the report valid output.
 `signoff/pending` is empty.
 
-Open for release 1.1, from runs 17 to 21:
+Open for release 1.1 (deferred behind the RTL mend), from runs 17 to 22:
 
-- The release run. Run 21's try 4 (b2f6a2f) is to be taken on with `make signoff
-  SIGNOFF_ARGS=--record` in its clone, then `signoff run --release` in a
-  run of its own; its record then gives the flow's time and peak memory,
-  the hold buffers by class (`make hold-buffers`), the worst paths (`make
-  worst-paths`, now an own check of `make signoff`), the database
+- The release run. Run 21 ended without a verdict (machine replaced during
+  detailed routing). A release run gives in its record the flow's time and
+  peak memory, the hold buffers by class (`make hold-buffers`), the worst
+  paths (`make worst-paths`, an own check of `make signoff`), the database
   checksums and sign-off's clock_skew figure taken apart with the 1.1
   block's numbers (the integration notes, section 3, have it for run 19's
   block: 115.2 ps, the shift mode's one test clock across all trees at SS,

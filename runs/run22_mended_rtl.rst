@@ -114,5 +114,18 @@ buffer and a delay buffer, about 30 um away on either side. On run 19's
 block the same pin read 32.6 ps on the global route and 24.7 ps
 extracted; sign-off's electrical check and the own clock-slew check judge
 it on extracted wires. repair_design took 1,668 s, and the setup repair
-ended at +0.196 ps (161 s, func, global route's wires); the hold repair
-faced 2,528 endpoints.
+ended at +0.196 ps (161 s, func, global route's wires). The hold repair
+faced 2,528 endpoints and placed 1,379 buffers in 2,610 s (run 21's try 4:
+2,367), and the leftover step 41 more, with no endpoint left under 5 ps.
+The global route stage took 1 h 57 min 46 s at a peak of 5.0 GB (ended
+08:54:38), and the route shift session placed 349 hold buffers (try 4:
+922). The route gate then passed, with every one of its six tables read::
+
+   route gate: HOLD-SLACKS func SS: 27928 endpoints under 100 ps, worst 27.4 ps
+   route gate: HOLD-SLACKS func TT: 31197 endpoints under 100 ps, worst 15.8 ps
+   route gate: HOLD-SLACKS func FF: 33431 endpoints under 100 ps, worst 9.7 ps
+   route gate: HOLD-SLACKS shift SS: 28963 endpoints under 100 ps, worst 27.4 ps
+   route gate: HOLD-SLACKS shift TT: 33281 endpoints under 100 ps, worst 15.8 ps
+   route gate: HOLD-SLACKS shift FF: 35612 endpoints under 100 ps, worst 9.7 ps
+
+Detailed routing started at about 09:03.

@@ -35,6 +35,7 @@ Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  
 19   165462a  ECO (stopped)      +3.7      0.0        +3.8       0         0    90,891   13,425
 22   c6c0f51  final (clock ECO)  -39.9     -2,376.6   -6.1       0         0    91,259   13,448
 23   999a883  route gate         +0.2      0.0        +8.5       0         n/a  91,259   13,448
+24   835b8d2  detailed route     +0.2      0.0        +8.5       0         n/a  91,259   13,448
 ===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
@@ -68,8 +69,11 @@ read by hand on the routed block before the ECO with the flow's extraction
 sign-off command, which did not run. Run 23 runs the route stage of
 d90b606 and 999a883 on run 22's tree in the same clone (record in its
 file); its row gives the repair session's setup and the route gate's hold
-at FF, both on the global route's wires, and is renewed as the run goes
-on. Overflow is the global router's, where it was run on the
+at FF, both on the global route's wires; it ended without a verdict when
+the machine was replaced during detailed routing. Run 24 repeats run 23b
+from an empty build folder at 835b8d2, with the same figures to the route
+gate; its row gives the same figures as run 23's, and its DRC column is
+left open until its detailed routing has ended. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records
@@ -104,4 +108,5 @@ Run  Record
 21   run21_release11_clean_checkout.rst
 22   run22_mended_rtl.rst
 23   run23_route_window.rst
+24   run24_rebuild_mended_rtl.rst
 ===  ======================================

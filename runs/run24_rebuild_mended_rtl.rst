@@ -1,0 +1,91 @@
+=====================================================================
+Run 24: the mended RTL rebuilt from an empty build folder at 835b8d2
+=====================================================================
+
+Run 24 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+835b8d2 with an empty build folder, on 8 threads, started at 20:52:40 on
+2026-12-28 on a replaced machine (run 23's clone and build folder were
+gone). Its RTL is c6c0f51's and its flow is that of run 23's second try
+(999a883); the commits after 999a883 change run records and the README
+only. It is the first run of that flow from synthesis.
+
+1. Synthesis to the route gate
+==============================
+
+Every stage up to the route gate gave the same figures as runs 22 and 23,
+which ran the same RTL and, from the route stage on, the same flow: the
+flow repeats at its pinned count of 8 threads.
+
+=================================  ==========  ===============================================
+Stage                              Ended       Note
+=================================  ==========  ===============================================
+synthesis                          20:57:09    4 min 29 s
+floorplan and placement            21:04:48    7 min 39 s
+tree (do-cts)                      21:32:49    27 min 59 s, peak 2.9 GB
+tree clock window session          21:34:23    12 swaps in two rounds, core window 90.7 to
+                                               69.7 ps on the estimate (run 22: the same)
+tree shift session                 21:36:30    690 hold buffers (run 22: 690)
+global route step                  22:06:54    30 min 23 s, peak 4.5 GB (run 23: 32 min
+                                               53 s, 4.4 GB)
+route clock window session         22:10:34    205 swaps in six rounds, core window 118.1 to
+                                               62.4 ps on the global route's wires (run 23:
+                                               the same)
+route repair session               22:48:37    ``repair_design`` 452 s (2,464 buffers in
+                                               1,633 nets, 242 resized); setup 107 s;
+                                               hold 1,186 s (2,386 endpoints, 1,317
+                                               buffers); leftovers 21 buffers; second
+                                               transition repair 59 buffers in 30 nets;
+                                               setup 25 s; hold 68 s (88 buffers)
+route shift session                22:52:08    240 hold buffers, worst shift slack +9.6 ps
+route gate                         22:54:58    pass, every line equal to run 23b's
+=================================  ==========  ===============================================
+
+The route gate read::
+
+   route gate: HOLD-SLACKS func SS: 27912 endpoints under 100 ps, worst 18.6 ps
+   route gate: HOLD-SLACKS func TT: 31285 endpoints under 100 ps, worst 14.1 ps
+   route gate: HOLD-SLACKS func FF: 33545 endpoints under 100 ps, worst 8.5 ps
+   route gate: HOLD-SLACKS shift SS: 28931 endpoints under 100 ps, worst 18.6 ps
+   route gate: HOLD-SLACKS shift TT: 33365 endpoints under 100 ps, worst 14.1 ps
+   route gate: HOLD-SLACKS shift FF: 35726 endpoints under 100 ps, worst 8.5 ps
+   ROUTE-GATE window core_clk: 15695 sinks, 352.2 to 420.7 ps, window 68.4 ps, limit 78.0 ps, pass
+   ROUTE-GATE window lane0_clk: 561 sinks, 347.4 to 372.3 ps, window 24.8 ps, limit 78.0 ps, pass
+   ROUTE-GATE window lane1_clk: 561 sinks, 362.1 to 369.8 ps, window 7.7 ps, limit 78.0 ps, pass
+   ROUTE-GATE window lane2_clk: 560 sinks, 349.9 to 382.9 ps, window 33.0 ps, limit 78.0 ps, pass
+   ROUTE-GATE window lane3_clk: 560 sinks, 363.6 to 370.8 ps, window 7.2 ps, limit 78.0 ps, pass
+   ROUTE-GATE transition: 0 pins over the limit at SS, worst pin: g_spare[41].spares/flop_0/SE 320.0 223.1 96.9 (MET), pass
+
+The route stage's time from the tree's database to the gate was 1 h 18 min
+(run 22's single global route stage with its shift session and gate: about
+2 h 5 min).
+
+2. Detailed routing
+===================
+
+Detailed routing started at about 22:55. Pin access took 5 min 49 s and
+ended at 1.9 GB, track assignment at 3.4 GB; in the 0th iteration the
+router's memory then rose to 12.6 GB at 10% of the iteration, 23.5 GB at
+20% and 32.1 GB at 50%: nearly all of the stage's memory is taken during
+that iteration, not in pin access or track assignment. What holds it was
+not read.
+
+The iterations read (violations after each, elapsed time of each)::
+
+   0th optimization     42,861   27 min 57 s   (run 22: 33,303)
+   1st optimization      7,072   38 min 16 s
+   2nd optimization      5,085   23 min 27 s
+   3rd optimization        832   13 min 17 s
+   4th optimization        390    4 min 06 s
+   5th to 9th              242, 219, 163, 113, 54, about 2 min each
+   10th guides tiles        12    1 min 42 s
+   11th guides tiles        12       48 s
+   12th stubborn tiles       2    4 min 53 s
+   13th to 15th              2, 2, 2 (13 s, 1 min 53 s, 13 s)
+
+The peak was 40.8 GB, reached in the 0th iteration. Both violations left
+after the 12th iteration are M3 metal spacing between
+``correlator/dividers[0].divider/_0174_`` and VSS, at x = 337.20 um and
+y = 89.08 and 89.62 um, where the net passes the M3 pads of the power
+grid's M2-to-M5 via stacks on two VSS rails under an M5 VSS stripe. The
+router alternates guide-tile and stubborn-tile iterations from the 10th on,
+and its default end is the 64th.

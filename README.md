@@ -114,9 +114,17 @@ wires. Run 23 (`runs/run23_route_window.rst`) runs that route stage, with
 everything after it on run 22's placed tree in the same clone: its route
 gate passed (core window 68.4 ps, worst transition 223.1 ps, setup
 +0.2 ps and hold +8.5 ps at FF, all on the global route's wires; run 22:
-125.9 ps, 389.5 ps, +0.2 ps, +9.7 ps), and it was in detailed routing at
-this commit. No layout of the mended RTL is signed off at this commit, and
-the table below is release 1.0's.
+125.9 ps, 389.5 ps, +0.2 ps, +9.7 ps), and was in detailed routing when
+the machine was replaced with its clone and build folder. Run 24
+(`runs/run24_rebuild_mended_rtl.rst`) is `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of 835b8d2 with an empty build folder: every stage to the
+route gate gave run 23's figures again (tree and route window sessions,
+repair counts, all twelve gate lines), in 2 hours 2 minutes from synthesis
+to the gate. Its detailed routing went from 42,861 violations after the
+0th iteration to 2 after the 12th, both M3 spacing between one net of the
+first divider and the VSS pads of a power-grid via stack, and had not
+cleared them at this commit. No layout of the mended RTL is signed off at
+this commit, and the table below is release 1.0's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -261,7 +269,7 @@ by a project fault is only the APB ready output; the four-state
 simulation's own demonstration covers the report valid output.
 `signoff/pending` is empty.
 
-Open for release 1.1 (deferred behind the RTL mend), from runs 17 to 23:
+Open for release 1.1 (deferred behind the RTL mend), from runs 17 to 24:
 
 - The release run. Run 21 ended without a verdict (machine replaced during
   detailed routing). A release run gives in its record the flow's time and
@@ -308,7 +316,13 @@ Open for release 1.1 (deferred behind the RTL mend), from runs 17 to 23:
 - The flow's time: run 22 took 5 hours 18 minutes from an empty build
   folder to the clock ECO's stop (global route stage 1 h 58 min, detailed
   routing 2 h 12 min at a peak of 42.6 GB); the final stage's swaps and
-  sign-off come on top.
+  sign-off come on top. Run 24 reached the route gate in 2 hours 2 minutes
+  (route stage 1 h 18 min); its detailed routing took 28 minutes for the
+  0th iteration, where its memory rose from 3.5 to 37 GB, and about
+  70 minutes more to reach 2 violations.
+- Detailed routing's last violations: the flow has no scripted step that
+  mends violations left after detailed routing; run 24's two (M3 spacing
+  to a VSS via stack) were still there in its 16th iteration.
 - Utilization (62.3%), SLVT share (22.5%) and hold buffers (7,622) are run
   19's; power (67.7 mW on run 19's block, sign-off's power check), drop,
   the worst-path excerpts of the release and its database checksums wait

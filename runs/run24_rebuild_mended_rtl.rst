@@ -81,11 +81,14 @@ The iterations read (violations after each, elapsed time of each)::
    11th guides tiles        12       48 s
    12th stubborn tiles       2    4 min 53 s
    13th to 15th              2, 2, 2 (13 s, 1 min 53 s, 13 s)
+   16th stubborn tiles       0
 
-The peak was 40.8 GB, reached in the 0th iteration. Both violations left
-after the 12th iteration are M3 metal spacing between
-``correlator/dividers[0].divider/_0174_`` and VSS, at x = 337.20 um and
-y = 89.08 and 89.62 um, where the net passes the M3 pads of the power
+Both violations left after the 12th iteration were M3 metal spacing
+between ``correlator/dividers[0].divider/_0174_`` and VSS, at x = 337.20 um
+and y = 89.08 and 89.62 um, where the net passes the M3 pads of the power
 grid's M2-to-M5 via stacks on two VSS rails under an M5 VSS stripe. The
 router alternates guide-tile and stubborn-tile iterations from the 10th on,
-and its default end is the 64th.
+and its 16th iteration (stubborn tiles) cleared them. Detailed routing
+ended at 01:11:25 after 2 h 16 min 25 s at a peak of 41.7 GB (run 22:
+2 h 11 min 36 s, 42.6 GB), with 677,316 um of wire, 1,119,386 vias and no
+antenna violation; fill followed by 01:11:42.

@@ -121,9 +121,10 @@ in a clean clone of 835b8d2 with an empty build folder: every stage to the
 route gate gave run 23's figures again (tree and route window sessions,
 repair counts, all twelve gate lines), in 2 hours 2 minutes from synthesis
 to the gate. Its detailed routing went from 42,861 violations after the
-0th iteration to 2 after the 12th, both M3 spacing between one net of the
-first divider and the VSS pads of a power-grid via stack, and had not
-cleared them at this commit. No layout of the mended RTL is signed off at
+0th iteration to 2 after the 12th (M3 spacing between one net of the
+first divider and the VSS pads of a power-grid via stack) and to 0 in the
+16th, in 2 hours 16 minutes at a peak of 41.7 GB; the final stage was
+running at this commit. No layout of the mended RTL is signed off at
 this commit, and the table below is release 1.0's.
 
 | Target | Required | Measured | Source |
@@ -318,11 +319,13 @@ Open for release 1.1 (deferred behind the RTL mend), from runs 17 to 24:
   routing 2 h 12 min at a peak of 42.6 GB); the final stage's swaps and
   sign-off come on top. Run 24 reached the route gate in 2 hours 2 minutes
   (route stage 1 h 18 min); its detailed routing took 28 minutes for the
-  0th iteration, where its memory rose from 3.5 to 37 GB, and about
-  70 minutes more to reach 2 violations.
-- Detailed routing's last violations: the flow has no scripted step that
-  mends violations left after detailed routing; run 24's two (M3 spacing
-  to a VSS via stack) were still there in its 16th iteration.
+  0th iteration, where its memory rose from 3.5 to 37 GB, and 2 hours
+  16 minutes in all at a peak of 41.7 GB.
+- Detailed routing's last violations: the flow has no step that mends
+  violations left after detailed routing, nor stops on them before the
+  final stage (sign-off's routing and DRC checks judge them). Run 24's
+  last two (M3 spacing to a VSS via stack) stood from the 12th to the
+  15th iteration and were cleared by the router in the 16th.
 - Utilization (62.3%), SLVT share (22.5%) and hold buffers (7,622) are run
   19's; power (67.7 mW on run 19's block, sign-off's power check), drop,
   the worst-path excerpts of the release and its database checksums wait

@@ -321,6 +321,15 @@ export ECO_CLOCK_MEAN_LIMITS   = 335 365
 export ECO_SWAP_MARGIN         = 2
 export ECO_SWAP_SETUP_RESERVE  = 10
 
+# Last setup misses (flow/eco/eco_setup_swap.tcl, func, after the hold swaps
+# and a fresh slack run of sign-off): cells of each path under the margin
+# at SS take a faster master of the same footprint, where the hold slack
+# through them stays at the reserve or its value before (ps). Run 24's
+# routed block read -29.6 ps at SS on a divider path that the global route's
+# estimate had met. A miss left under zero stops make.
+export ECO_SETUP_MARGIN        = 2
+export ECO_SETUP_HOLD_RESERVE  = 10
+
 # The kit ships no layout of the fakeram macros, so their cells in the GDS
 # stay empty
 export GDS_ALLOW_EMPTY        = fakeram.*

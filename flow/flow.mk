@@ -91,7 +91,7 @@ $(flow_stamps)/route: flow-inputs
 $(flow_stamps)/final: flow-inputs
 	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl $(flow_dir)/eco/eco_clock.tcl \
 	    $(flow_dir)/clock_window_procs.tcl $(flow_dir)/clock_slew_procs.tcl \
-	    $(flow_dir)/eco/eco_hold_swap.tcl $(flow_dir)/hold_liberty.tcl,)
+	    $(flow_dir)/eco/eco_hold_swap.tcl $(flow_dir)/eco/eco_setup_swap.tcl $(flow_dir)/hold_liberty.tcl,)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -173,8 +173,13 @@ $(flow_results)/5_route.odb: $(flow_results)/5_1_0_grt_window.odb $(flow_stamps)
 #                        slack`), cells of each missing path swapped to a
 #                        slower master of the same footprint; each step
 #                        fails if a miss is left (flow/eco/eco_hold_swap.tcl)
-# with the final report after the clock ECO and after the swaps, and the GDS
-# at the end.
+#   6_4_setup.odb        last setup misses in func at SS: sign-off's slacks
+#                        of the swapped block, cells of each missing path
+#                        swapped to a faster master of the same footprint
+#                        where hold keeps its reserve; fails if a miss is
+#                        left (flow/eco/eco_setup_swap.tcl)
+# with the final report after the clock ECO, after the hold swaps and after
+# the setup swaps, and the GDS at the end.
 FLOW_ECO ?= 1
 
 # Sign-off's slacks of the current 6_final.odb: $(1) the output folder,
@@ -197,9 +202,15 @@ $(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
 	    ECO_SWAP_MODE=shift ECO_SWAP_INPUT=6_1_1_clock ECO_SWAP_OUTPUT=6_2_swap_shift \
 	        $(call flow_hold_run,$(flow_dir)/eco/eco_hold_swap.tcl,6_2_swap_shift) && \
 	    ECO_SLACK_DIR=$(flow_work)/eco/signoff ECO_SWAP_SPEF=$(flow_results)/6_final.spef \
-	    ECO_SWAP_MODE=func ECO_SWAP_INPUT=6_2_swap_shift ECO_SWAP_OUTPUT=6_3_swap \
+	    ECO_SWAP_MODE=func ECO_SWAP_INPUT=6_2_swap_shift ECO_SWAP_BASE=6_1_1_clock ECO_SWAP_OUTPUT=6_3_swap \
 	        $(call flow_hold_run,$(flow_dir)/eco/eco_hold_swap.tcl,6_3_swap) && \
 	    cp $(flow_results)/6_3_swap.odb $(flow_results)/6_1_fill.odb && \
+	    $(flow_orfs) do-6_report && \
+	    $(call flow_eco_slack,$(flow_work)/eco/signoff_swap,$(flow_work)/eco_slack_swap.log) && \
+	    ECO_SLACK_DIR=$(flow_work)/eco/signoff_swap ECO_SETUP_SPEF=$(flow_results)/6_final.spef \
+	    ECO_SETUP_INPUT=6_3_swap ECO_SETUP_OUTPUT=6_4_setup \
+	        $(call flow_hold_run,$(flow_dir)/eco/eco_setup_swap.tcl,6_4_setup) && \
+	    cp $(flow_results)/6_4_setup.odb $(flow_results)/6_1_fill.odb && \
 	    $(flow_orfs) do-6_report do-gds || { rm -f $@; exit 1; }; \
 	fi
 

@@ -92,3 +92,44 @@ and its 16th iteration (stubborn tiles) cleared them. Detailed routing
 ended at 01:11:25 after 2 h 16 min 25 s at a peak of 41.7 GB (run 22:
 2 h 11 min 36 s, 42.6 GB), with 677,316 um of wire, 1,119,386 vias and no
 antenna violation; fill followed by 01:11:42.
+
+3. Final stage
+==============
+
+Fill, the final report and the GDS ended at 01:17:53. The clock window ECO
+(01:19:57) read the trees on the final report's extraction at SS::
+
+   clock window core_clk before: 15695 sinks, 316.1 to 393.5 ps, window 77.5 ps
+   clock window lane0_clk before: 561 sinks, 333.2 to 356.8 ps, window 23.6 ps
+   clock window lane1_clk before: 561 sinks, 329.8 to 338.7 ps, window 8.9 ps
+   clock window lane2_clk before: 560 sinks, 329.2 to 363.7 ps, window 34.5 ps
+   clock window lane3_clk before: 560 sinks, 344.1 to 350.9 ps, window 6.8 ps
+   clock mean core_clk before: 346.7 ps, window 77.5 ps, aim 340.0 to 360.0 ps
+   clock mean lane1_clk level 0: 1 cells one step slower, mean 341.7 ps, window 8.9 ps, setup -29.6, hold -3.0 ps
+
+The core window, 77.5 ps, was under the ECO's 78 ps target without a swap
+(run 22: 129.5 ps); the window moved by 9.1 ps from the route gate's
+68.4 ps on the global route's wires. One lane 1 root cell went one
+threshold step slower for the mean, as in run 22. Sign-off's slack run on
+that block (``signoff run --only slack``, 01:29) failed on two counts::
+
+   fail setup/func/SS: -0.029596 ns, correlator/dividers[0].divider/remainder[42]$_DFF_P_/QN to correlator/p_pass$_DFF_P_/D; 7 of 55158 endpoints miss, by 0.0502 ns in all
+   fail hold/func/FF: -0.003015 ns, repetition/groups[0].read_register[3][114]$_SDFFE_PN0P_/QN to correlator/p_beam[1]$_DFF_P_/SI; 7 of 36960 endpoints miss, by 0.0107 ns in all
+   fail hold/shift/FF: -0.003015 ns, the same path; 7 of 37065 endpoints miss, by 0.0107 ns in all
+
+The scan-enable paths that failed run 22 now pass (+42.6 ps at SS on the
+worst of them, a lane 2 buffer entry). The setup misses are a divider
+path in the correlator (-29.6 ps; its chain of four AND gates, three of
+them RVT, takes 399 ps at SS) and six paths of 0.6 to 8.0 ps into the first divider's remainder
+and tag and the alignment unit's lane read, which the global route's
+estimate had met (+0.2 ps at the end of the route stage).
+
+The shift swap step (01:31:14) mended its 13 endpoints under 2 ps with 11
+swaps (launching flops from LVT to RVT). The func swap step (01:33:51) then
+stopped the flow with five endpoints "still missed" (-3.0 to -0.1 ps at
+FF): they were the shift step's endpoints, which are the same paths in
+both modes, and the step measured the change since sign-off's slack run
+from its own input, which already held the shift step's swaps, so it saw
+none of their gain and found no slower master left on the launching
+flops. The final stage of 835b8d2 has no step for setup misses after
+routing either.

@@ -15,7 +15,8 @@
 # still under zero.
 #
 # ECO_SWAP_MODE names the mode whose misses are mended, and its constraints
-# are read. In func the setup reserve is judged on the flow's timer. In
+# are read. ECO_SWAP_BASE names the database that sign-off's slacks were
+# taken on, where it is not the input. In func the setup reserve is judged on the flow's timer. In
 # shift it is judged against sign-off's functional setup slack of every
 # endpoint that the cell reaches, less what the swaps of this session have
 # taken from it.
@@ -135,11 +136,50 @@ proc predicted {endpoint} {
     return $worst
 }
 
+# Sign-off's slacks were taken on ECO_SWAP_BASE, the database before any
+# swap step (the func step's input already holds the shift step's swaps).
+# The flow's timer measures the change from that database: cells whose
+# master differs from it go back to their base master while the base
+# slacks are read, and then take the input's master again. In run 24 the
+# func step measured from its own input instead and saw none of the shift
+# step's gains on the same endpoints, whose launching flops had no slower
+# master left, so it stopped with five misses that the shift swaps had
+# mended.
+set replay {}
+if {[info exists ::env(ECO_SWAP_BASE)] && $::env(ECO_SWAP_BASE) ne $::env(ECO_SWAP_INPUT)} {
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $::env(RESULTS_DIR)/$::env(ECO_SWAP_BASE).odb
+    set base_block [[$base_db getChip] getBlock]
+    foreach inst [$block getInsts] {
+        set name  [$inst getName]
+        set other [$base_block findInst $name]
+        if {$other eq "NULL"} {
+            error "hold swap ECO: $name is not in $::env(ECO_SWAP_BASE), so only masters may differ"
+        }
+        set was [[$other getMaster] getName]
+        set now [[$inst getMaster] getName]
+        if {$was ne $now} {
+            lappend replay [list $name $was $now]
+        }
+    }
+    if {[llength [$base_block getInsts]] != [llength [$block getInsts]]} {
+        error "hold swap ECO: $::env(ECO_SWAP_BASE) and $::env(ECO_SWAP_INPUT) differ in their cells"
+    }
+    odb::dbDatabase_destroy $base_db
+    foreach entry $replay {
+        replace_cell [lindex $entry 0] [lindex $entry 1]
+    }
+    puts "hold swap ECO $mode: [llength $replay] cells differ from $::env(ECO_SWAP_BASE), base slacks read with its masters"
+}
+
 set base [dict create]
 dict for {endpoint corners} $misses {
     dict for {corner entry} $corners {
         dict set base $endpoint $corner [flow_hold $endpoint $corner]
     }
+}
+foreach entry $replay {
+    replace_cell [lindex $entry 0] [lindex $entry 2]
 }
 
 # ----------------------------------------------------------------------------

@@ -133,3 +133,57 @@ from its own input, which already held the shift step's swaps, so it saw
 none of their gain and found no slower master left on the launching
 flops. The final stage of 835b8d2 has no step for setup misses after
 routing either.
+
+4. The final stage of 076fda3, run by hand on run 24's databases
+================================================================
+
+076fda3 makes the func hold swap step measure the change from the block
+that sign-off judged (``ECO_SWAP_BASE``, the clock ECO's database), and
+adds a setup swap step after the hold swaps, with a fresh slack run and
+final report ahead of it. Its steps from the func hold swap on were run by hand in
+the same clone (a scratch script with 076fda3's scripts and settings and
+the recipe's commands, in its order), on the databases and slack tables
+that run 24's recipe had left:
+
+- func hold swap step (ended 01:39:39): 11 cells differed from the clock
+  ECO's database and the base slacks were read with their earlier
+  masters; the 13 endpoints under 2 ps read +1.0 to +11.6 ps, and two
+  launching flops went from LVT to RVT (0 endpoints left under 2 ps).
+- final report (01:44:37), then sign-off's slack run (01:47:49)::
+
+     FAIL  slack        41 of 42 items passed, 191 s
+        fail setup/func/SS: -0.029596 ns, correlator/dividers[0].divider/remainder[42]$_DFF_P_/QN to correlator/p_pass$_DFF_P_/D; 7 of 55158 endpoints miss, by 0.0502 ns in all
+
+  Hold passed in both modes at every corner.
+- setup swap step (01:51:04): 9 func endpoints under 2 ps at SS; four
+  cells one threshold step faster (RVT to SLVT): ``_1526_`` (AND5x1) and
+  ``_1473_`` (AND2x2) of the first divider, ``correlator/_10805_`` (MAJx2)
+  and ``g_lane[2].receiver/_1856_`` (OR3x1). The predicted slacks were
+  +9.2 ps at worst (``p_pass``: -29.6 to +25.8 ps), and the flow's timer
+  read the worst hold at +2.0 ps after the swaps.
+- final report and GDS (01:56:27).
+
+The clone was then fast-forwarded to 076fda3 and ``make signoff
+SIGNOFF_AFTER= SIGNOFF_ARGS=--record THREADS=14`` started at 01:57:22 on
+that block, with the locked limits beside the clone.
+
+5. Sign-off on that block
+=========================
+
+Sign-off (``-j 14``, --record) gave, in the order its checks ended::
+
+   PASS  lock, placement, size, structure, grid, design, bench (20 of 20),
+         crossings, coverage, macros, lvs, electrical, parasitics,
+         slack (42 of 42, 371 s), corners, exceptions, clocks, constrained,
+         sdc, equiv, power, routing, rtl, drc (1,487 s), gatesim (24 of 24),
+         mutants, goals
+   FAIL  ir           1 of 2 items passed, 1497 s
+         fail drop/VSS: 2.0159 % (at most 2), 14.1 mV at clkbuf_5_9__f_core_clk_regs (193.752, 91.26)
+   N/A   rebuilt, frozen, antenna, levels
+
+Its slack tables read setup +9.0 ps (func SS), +146.9 (TT), +215.6 (FF),
+shift +844.9 ps at SS, and hold +17.0 (SS), +9.0 (TT) and +2.0 ps (FF) in
+both modes; VDD dropped 1.63%. The faults and record checks, the verdict
+line and the own checks had not ended when this record was written
+(02:31), so the block is not signed off; the VSS drop alone is known to
+fail it.

@@ -35,7 +35,7 @@ Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  
 19   165462a  ECO (stopped)      +3.7      0.0        +3.8       0         0    90,891   13,425
 22   c6c0f51  final (clock ECO)  -39.9     -2,376.6   -6.1       0         0    91,259   13,448
 23   999a883  route gate         +0.2      0.0        +8.5       0         n/a  91,259   13,448
-24   835b8d2  detailed route     +0.2      0.0        +8.5       0         0    91,259   13,448
+24   076fda3  sign-off (ir)      +9.0      0.0        +2.0       0         0    91,259   13,448
 ===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
@@ -72,8 +72,9 @@ file); its row gives the repair session's setup and the route gate's hold
 at FF, both on the global route's wires; it ended without a verdict when
 the machine was replaced during detailed routing. Run 24 repeats run 23b
 from an empty build folder at 835b8d2, with the same figures to the route
-gate; its row gives the same figures as run 23's, and its DRC column is
-detailed routing's own count at its end. Overflow is the global router's, where it was run on the
+gate; its final stage from the func hold swap on was run by hand with
+076fda3's steps, and its row gives sign-off's slack and DRC on that block,
+which failed the ir check (VSS 2.016%). Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records

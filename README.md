@@ -123,9 +123,26 @@ repair counts, all twelve gate lines), in 2 hours 2 minutes from synthesis
 to the gate. Its detailed routing went from 42,861 violations after the
 0th iteration to 2 after the 12th (M3 spacing between one net of the
 first divider and the VSS pads of a power-grid via stack) and to 0 in the
-16th, in 2 hours 16 minutes at a peak of 41.7 GB; the final stage was
-running at this commit. No layout of the mended RTL is signed off at
-this commit, and the table below is release 1.0's.
+16th, in 2 hours 16 minutes at a peak of 41.7 GB. On the flow's
+extraction the core window read 77.5 ps (under the clock ECO's 78 ps
+target, no swap) and the core mean 346.7 ps. Sign-off's slack run then
+missed setup by 29.6 ps at SS on a divider path and hold by 3.0 ps at FF,
+and the final stage stopped in its func hold swap step, which measured
+from its own input and so missed the shift step's gains on the same
+paths. 076fda3 mends that step and adds a setup swap step (faster
+threshold variants of the same footprint, hold kept); its final-stage
+steps were run by hand on run 24's databases (record, section 4), and
+`make signoff SIGNOFF_AFTER= SIGNOFF_ARGS=--record THREADS=14` at 076fda3
+then judged that block: slack passed in both modes at every corner
+(setup +9.0 ps at SS, hold +2.0 ps at FF, both modes), and so did
+placement, size, structure, grid, design, bench, crossings, coverage,
+macros, lvs, electrical, parasitics, corners, exceptions, clocks,
+constrained, sdc, equiv, power, routing, rtl, drc, gatesim (24 items),
+mutants, goals and lock; ir failed on VSS at 2.016% against the 2% limit
+(14.1 mV at a core clock buffer at 193.8, 91.3 um; VDD 1.63%). The faults
+and record checks and the own checks were still running at this commit.
+The mended RTL's layout is therefore not signed off at this commit, and
+the table below is release 1.0's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -321,6 +338,8 @@ Open for release 1.1 (deferred behind the RTL mend), from runs 17 to 24:
   (route stage 1 h 18 min); its detailed routing took 28 minutes for the
   0th iteration, where its memory rose from 3.5 to 37 GB, and 2 hours
   16 minutes in all at a peak of 41.7 GB.
+- Static drop on VSS: run 24's block read 2.016% against the 2% limit at
+  a core clock buffer (release 1.0: 1.94%); not yet worked on.
 - Detailed routing's last violations: the flow has no step that mends
   violations left after detailed routing, nor stops on them before the
   final stage (sign-off's routing and DRC checks judge them). Run 24's

@@ -183,7 +183,11 @@ Sign-off (``-j 14``, --record) gave, in the order its checks ended::
 
 Its slack tables read setup +9.0 ps (func SS), +146.9 (TT), +215.6 (FF),
 shift +844.9 ps at SS, and hold +17.0 (SS), +9.0 (TT) and +2.0 ps (FF) in
-both modes; VDD dropped 1.63%. The faults and record checks, the verdict
-line and the own checks had not ended when this record was written
-(02:31), so the block is not signed off; the VSS drop alone is known to
-fail it.
+both modes; VDD dropped 1.63%. The faults check then passed (6 of 6,
+550 s) and the run ended at 02:33 with::
+
+   SIGNOFF FAIL ashtabula (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, record
+
+The own checks of ``make signoff`` had not ended when this record was
+written, and ``runs/signoff.csv`` was not renewed. The block is not signed
+off: the VSS drop fails it by 0.016 points.

@@ -139,8 +139,10 @@ placement, size, structure, grid, design, bench, crossings, coverage,
 macros, lvs, electrical, parasitics, corners, exceptions, clocks,
 constrained, sdc, equiv, power, routing, rtl, drc, gatesim (24 items),
 mutants, goals and lock; ir failed on VSS at 2.016% against the 2% limit
-(14.1 mV at a core clock buffer at 193.8, 91.3 um; VDD 1.63%). The faults
-and record checks and the own checks were still running at this commit.
+(14.1 mV at a core clock buffer at 193.8, 91.3 um; VDD 1.63%); faults
+passed 6 of 6. The verdict was `SIGNOFF FAIL ashtabula (not signed off):
+28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels,
+record`, and the own checks were still running at this commit.
 The mended RTL's layout is therefore not signed off at this commit, and
 the table below is release 1.0's.
 

@@ -189,5 +189,8 @@ both modes; VDD dropped 1.63%. The faults check then passed (6 of 6,
    SIGNOFF FAIL ashtabula (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, record
 
 The own checks of ``make signoff`` had not ended when this record was
-written, and ``runs/signoff.csv`` was not renewed. The block is not signed
-off: the VSS drop fails it by 0.016 points.
+written. The command wrote the run's figures into the clone's
+``runs/signoff.csv`` (power 68.8 mW, cell area 16,801.4 um2, wire
+677,316 um, setup +9.0 ps, hold +2.0 ps, 91,259 synthesized cells); main
+keeps release 1.0's record there, since this block is not signed off. The
+block fails sign-off on the VSS drop alone, by 0.016 points.

@@ -12,6 +12,10 @@ flow_root     := $(abspath $(flow_dir)/..)
 flow_work     := $(flow_root)/build/flow
 flow_results  := $(flow_work)/results/asap7/ashtabula/base
 flow_stamps   := $(flow_work)/stamps
+flow_reports  := $(flow_work)/reports/asap7/ashtabula/base
+flow_logs     := $(flow_work)/logs/asap7/ashtabula/base
+# odb scripts in Python (no Tcl session)
+flow_python   := openroad -python -no_splash
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -91,7 +95,8 @@ $(flow_stamps)/route: flow-inputs
 $(flow_stamps)/final: flow-inputs
 	$(call flow_stamp,$(flow_dir)/pre_final_report.tcl $(flow_dir)/eco/eco_clock.tcl \
 	    $(flow_dir)/clock_window_procs.tcl $(flow_dir)/clock_slew_procs.tcl \
-	    $(flow_dir)/eco/eco_hold_swap.tcl $(flow_dir)/eco/eco_setup_swap.tcl $(flow_dir)/hold_liberty.tcl,)
+	    $(flow_dir)/eco/eco_hold_swap.tcl $(flow_dir)/eco/eco_setup_swap.tcl $(flow_dir)/hold_liberty.tcl \
+	    $(flow_dir)/eco/eco_supply_m7.py,)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -162,9 +167,11 @@ $(flow_results)/5_route.odb: $(flow_results)/5_1_0_grt_window.odb $(flow_stamps)
 
 # Fill, the final report with its 6_final.odb and the GDS from its DEF, then
 # the ECO stage on the routed block (FLOW_ECO=1, the default), each step with
-# its own database. No step adds a cell or touches a wire, since hold is
-# closed before detailed routing:
+# its own database. No step adds a cell or touches a signal wire, since hold
+# is closed before detailed routing:
 #   6_1_0_pre_eco.odb    the block as routed
+#   6_1_0_supply.odb     M7 supply straps in the tracks that routing left
+#                        free, 3.6 um apart (flow/eco/eco_supply_m7.py)
 #   6_1_1_clock.odb      clock window ECO: tree cells swapped between
 #                        threshold variants on the final report's
 #                        parasitics (flow/eco/eco_clock.tcl)
@@ -178,8 +185,8 @@ $(flow_results)/5_route.odb: $(flow_results)/5_1_0_grt_window.odb $(flow_stamps)
 #                        swapped to a faster master of the same footprint
 #                        where hold keeps its reserve; fails if a miss is
 #                        left (flow/eco/eco_setup_swap.tcl)
-# with the final report after the clock ECO, after the hold swaps and after
-# the setup swaps, and the GDS at the end.
+# with the final report after the supply straps, after the clock ECO, after
+# the hold swaps and after the setup swaps, and the GDS at the end.
 FLOW_ECO ?= 1
 
 # Sign-off's slacks of the current 6_final.odb: $(1) the output folder,
@@ -192,7 +199,12 @@ $(flow_results)/6_final.odb: $(flow_results)/5_route.odb $(flow_stamps)/final
 	$(flow_orfs) do-finish do-gds
 	if [ "$(FLOW_ECO)" = 1 ]; then \
 	    cp $(flow_results)/6_1_fill.odb $(flow_results)/6_1_0_pre_eco.odb && \
-	    ECO_CLOCK_INPUT=6_1_0_pre_eco ECO_CLOCK_OUTPUT=6_1_1_clock \
+	    ECO_M7_INPUT=$(flow_results)/6_1_0_pre_eco.odb ECO_M7_OUTPUT=$(flow_results)/6_1_0_supply.odb \
+	    ECO_M7_REPORT=$(flow_reports)/6_1_0_supply.txt \
+	        $(flow_python) $(flow_dir)/eco/eco_supply_m7.py > $(flow_logs)/6_1_0_supply.log 2>&1 && \
+	    cp $(flow_results)/6_1_0_supply.odb $(flow_results)/6_1_fill.odb && \
+	    $(flow_orfs) do-6_report && \
+	    ECO_CLOCK_INPUT=6_1_0_supply ECO_CLOCK_OUTPUT=6_1_1_clock \
 	    ECO_CLOCK_SPEF=$(flow_results)/6_final.spef \
 	        $(call flow_run,$(flow_dir)/eco/eco_clock.tcl,6_1_1_clock) && \
 	    cp $(flow_results)/6_1_1_clock.odb $(flow_results)/6_1_fill.odb && \

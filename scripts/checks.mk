@@ -204,12 +204,16 @@ spares: $(CHECK_DB)
 
 # The same check with three clusters of one grid column in the centre
 # removed must miss the count and the reach. One cluster alone leaves every
-# cell within the reach, because the rows of the grid are 26.7 um apart.
+# cell within the reach, because the rows of the grid are 26.7 um apart. With
+# the spare flops of one cluster clocked from a branch of the tree, it must
+# miss the clock rule.
 spares-demo: $(CHECK_DB)
 	@mkdir -p $(CHECK_OUT)
 	-$(call checks_run,spare_cells.tcl,spares_demo,CHECK_DEMO=remove)
 	$(call checks_demo_verdict,spares_demo,FAIL  45 spare clusters,three removed clusters)
 	$(call checks_demo_verdict,spares_demo,FAIL  every one of,three removed clusters)
+	-$(call checks_run,spare_cells.tcl,spares_demo_branch,CHECK_DEMO=branch)
+	$(call checks_demo_verdict,spares_demo_branch,FAIL  every spare flop clocked from a leaf,flops on a branch net)
 
 # ----------------------------------------------------------------------------
 # Worst paths

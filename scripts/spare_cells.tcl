@@ -5,7 +5,9 @@
 # openroad -no_init -exit scripts/spare_cells.tcl. Environment:
 #   CHECK_DB    placed or final database (required)
 #   CHECK_DEMO  remove: the cells of clusters 20 to 22, three of one grid
-#               column in the centre, are deleted first, which must fail
+#               column in the centre, are deleted first, which must fail;
+#               branch: the spare flops of cluster 35 are clocked from the
+#               net ahead of their leaf buffer, which must fail
 # Exits 1 on a miss.
 
 proc check_error {message} {
@@ -105,6 +107,29 @@ if {$demo eq "remove"} {
         incr removed
     }
     puts "demonstration: the $removed cells of clusters 20 to 22 removed"
+} elseif {$demo eq "branch"} {
+    # Each spare flop of cluster 35 moves from its leaf net to the net that
+    # feeds its leaf buffer, a branch of the tree
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[cluster_of $inst] ne "35" || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+        set clock [$inst findITerm CLK]
+        set leaf_net [$clock getNet]
+        if {$leaf_net eq "NULL"} continue
+        foreach iterm [$leaf_net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    $clock disconnect
+                    $clock connect [$input getNet]
+                    incr moved
+                    break
+                }
+            }
+            break
+        }
+    }
+    puts "demonstration: $moved spare flops of cluster 35 clocked from a branch net"
 } elseif {$demo ne ""} {
     check_error "unknown demonstration $demo"
 }
@@ -366,6 +391,16 @@ proc is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
 }
 
+# True if an output pin of the instance is on a net
+proc buffer_drives_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Loads of a net through buffers: {kind pin} entries
 proc loads_through_buffers {net} {
     set found {}
@@ -527,12 +562,16 @@ dict for {cluster members} $clusters {
                 set leaf 0
             } elseif {$tree_built} {
                 # A leaf net is driven by a tree buffer and feeds no buffer
+                # that drives a net. The tree builder's dummy loads
+                # (clkload*) are buffers with an open output: they end the
+                # tree on that net and do not make it a branch.
                 set driver [net_driver $clock_net]
                 if {[llength $driver] != 2 || [lindex $driver 0] eq "port"} {
                     set leaf 0
                 } else {
                     foreach iterm [$clock_net getITerms] {
-                        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] &&
+                            [buffer_drives_net [$iterm getInst]]} {
                             set leaf 0
                         }
                     }

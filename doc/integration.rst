@@ -604,12 +604,18 @@ M1, M2  cell rails          0.018                         0.54
 M5      straps              0.120       0.072             5.4
 M6      straps              0.288       0.096             5.4
 M7      straps              0.544       0.352             10.8
+M7      straps after route  0.544       0.352             3.6, where free
 M8      mesh                2.000       1.000             6.2
 M9      mesh, supply pins   2.000       1.000             6.2
 ======  ==================  ==========  ================  ======================
 
-The SRAM macros join the grid through M5 straps at a pitch of 2.7 um over
-their M4 supply pins. The supply pins of the block are the M9 straps of
+The second M7 row is added by the final stage (``flow/eco/eco_supply_m7.py``)
+after detailed routing: straps 3.6 and 7.2 um beside each M7 strap of the
+first row, cut short where a signal wire uses the column, each piece joined
+to the M6 and M8 straps of its net. On the routed block of run 24 it added
+197 pieces, 15.8 mm of strap and 5,603 via arrays, beside 2,864 signal
+shapes on M7. The SRAM macros join the grid through M5 straps at a pitch of
+2.7 um over their M4 supply pins. The supply pins of the block are the M9 straps of
 section 2.
 
 The chip's bumps stand 50 um apart with VDD and VSS alternating, in an array of

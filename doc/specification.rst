@@ -1070,7 +1070,12 @@ Gray bus                           600 ps launch to first synchronizer flop, 250
 ---------------
 
 The grid uses M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh over the
-whole block. Macros join through M5 straps over their M4 pins. The core straps
+whole block, joined by M7 straps. The floorplan's grid has one M7 pair every
+10.8 um, so that signals keep most of M7; after detailed routing the final
+stage adds M7 straps of the same width 3.6 and 7.2 um beside each of them,
+wherever no signal uses the column, with vias to the M6 and M8 straps of their
+net (one pair every 3.6 um where routing leaves room). Macros join through M5
+straps over their M4 pins. The core straps
 keep 1 um from the sides of each macro and none from its top, so that the first
 row above each bank has its M2 to M5 stacks every 5.4 um like every other row. Static drop is
 held to 2% per rail at the workload's power, with each 256x128 macro at 2.0 mW

@@ -36,6 +36,7 @@ Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  
 22   c6c0f51  final (clock ECO)  -39.9     -2,376.6   -6.1       0         0    91,259   13,448
 23   999a883  route gate         +0.2      0.0        +8.5       0         n/a  91,259   13,448
 24   076fda3  sign-off (ir)      +9.0      0.0        +2.0       0         0    91,259   13,448
+25   c8d0669  sign-off           +8.5      0.0        +2.2       0         0    91,259   13,448
 ===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
@@ -74,7 +75,10 @@ the machine was replaced during detailed routing. Run 24 repeats run 23b
 from an empty build folder at 835b8d2, with the same figures to the route
 gate; its final stage from the func hold swap on was run by hand with
 076fda3's steps, and its row gives sign-off's slack and DRC on that block,
-which failed the ir check (VSS 2.016%). Overflow is the global router's, where it was run on the
+which failed the ir check (VSS 2.016%). Run 25 is the final stage of
+c8d0669 (M7 supply straps after routing) inside ``make`` on run 24's
+routed block in the same clone, and its sign-off (SIGNOFF PASS, VSS drop
+1.79%). Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records
@@ -110,4 +114,5 @@ Run  Record
 22   run22_mended_rtl.rst
 23   run23_route_window.rst
 24   run24_rebuild_mended_rtl.rst
+25   run25_m7_supply_straps.rst
 ===  ======================================

@@ -610,7 +610,8 @@ M9      mesh, supply pins   2.000       1.000             6.2
 ======  ==================  ==========  ================  ======================
 
 The second M7 row is added by the final stage (``flow/eco/eco_supply_m7.py``)
-after detailed routing: straps 3.6 and 7.2 um beside each M7 strap of the
+after detailed routing, from commit c8d0669 on, and is not in release 1.0's
+block: straps 3.6 and 7.2 um beside each M7 strap of the
 first row, cut short where a signal wire uses the column, each piece joined
 to the M6 and M8 straps of its net. On the routed block of run 24 it added
 197 pieces, 15.8 mm of strap and 5,603 via arrays, beside 2,864 signal

@@ -127,6 +127,18 @@ the locked die-area goal of at most 48,170 um2, so `flow/config.mk` now
 gives that die and core, which the synthesized cells and macros fill to
 54.6% (run 17).
 
+## Closed
+
+RTL of every unit at full size and its freeze (below), the reference model
+and test cases, the self-checking bench with 100% line and branch coverage,
+constraints for the func and shift modes, the flow from synthesis to the
+GDS with the team's floorplan, power grid, scan, clock tree, repair hooks
+and final-stage steps, `make signoff` with the project's own checks, the
+sign-off record in `runs/signoff.csv`, CI, release 1.0 (signed off, with
+the two faults above), the mend of both faults with their bench runs and
+project faults (c6c0f51, 0b6433d), and a static drop under 2% on both
+rails of the mended RTL's block (run 25, with the M7 straps of c8d0669).
+
 ## Open
 
 - Run 26 (the mended RTL's block from an empty build folder inside

@@ -154,14 +154,15 @@ rails of the mended RTL's block (run 25, with the M7 straps of c8d0669).
   45 min on 14 threads.
 - The cell count stays above the required 50,000, though the command's
   size check passes.
-- Mutants: the check passes with the four survivors of release 1.0's
-  bench. repetition_buffer.sv line 68 (period_index bit 12 stuck at 0)
+- Mutants: the check passes with four survivors (the CI-style run of
+  2bb0232 lists them; they are release 1.0's four, the last at a line
+  moved by the mend). repetition_buffer.sv line 68 (period_index bit 12 stuck at 0)
   needs a window past sample index 4,096, which only the long-window run
   reaches, beyond the bench's time budget; the project fault
   period_index_bit_12_stuck shows the long-window run catching it. For
   register_file.sv line 217 (`!command_write` stuck at 0, read returns),
   doppler_precomp.sv line 486 (stage_valid[2] inverted as the cosine
-  register's enable) and lane_align.sv line 142 (the reset term of the
+  register's enable) and lane_align.sv line 145 (the reset term of the
   buffer error event stuck at 1) no legal stimulus was found that reaches
   an output; the reasoning is in run 14's record, and it is not a proof.
 - The bench's runs take about 72 s in all against the command's advice of

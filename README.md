@@ -46,8 +46,11 @@ had not ended. Run 26 builds the block in a clean clone of d10a6ba with an
 empty build folder (no flow input has changed since c8d0669): `make final
 THREADS=8` (the flow's pinned thread count), then, in the same clone,
 `make signoff SIGNOFF_ARGS=--record THREADS=14`, which finds every stage
-up to date and runs sign-off and the own checks. It was running when this
-README was written; until it ends, the figures below are run 25's.
+up to date and runs sign-off and the own checks. Its stages to the end
+of detailed routing gave run 24's figures again, with no routing violation
+left (record in `runs/run26_clean_build_signoff.rst`); its final stage and
+sign-off were running when this README was written, and until they end the
+figures below are run 25's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|

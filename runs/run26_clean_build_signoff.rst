@@ -43,7 +43,7 @@ route shift session                03:22:04    240 hold buffers (run 24: 240)
 route gate                         03:25:28    pass, every line equal to run 24's
 =================================  ==========  ===============================================
 
-The route gate read::
+The route gate read (its transition line shortened)::
 
    HOLD-SLACKS func SS: 27912 endpoints under 100 ps, worst 18.6 ps
    HOLD-SLACKS func TT: 31285 endpoints under 100 ps, worst 14.1 ps
@@ -76,9 +76,15 @@ between the two runs.
 3. Final stage
 ==============
 
-FINAL_STAGE_PLACEHOLDER
+The final stage (``make final``'s last target) started after fill and was
+at its shift hold swap step, its third, at 06:44. The session that ran it
+then stopped, which ended the run, and the machine was replaced with the
+clone, its build folder and its logs. No figure of the final stage was
+kept, and it did not end.
 
 4. Sign-off
 ===========
 
-SIGNOFF_PLACEHOLDER
+Not reached: ``make signoff`` never started, so run 26 has no sign-off
+verdict, no own check and no record step. The mended RTL's block stays
+without a sign-off from an empty build folder.

@@ -37,6 +37,7 @@ Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  
 23   999a883  route gate         +0.2      0.0        +8.5       0         n/a  91,259   13,448
 24   076fda3  sign-off (ir)      +9.0      0.0        +2.0       0         0    91,259   13,448
 25   c8d0669  sign-off           +8.5      0.0        +2.2       0         0    91,259   13,448
+26   d10a6ba  detailed routing   +0.2      0.0        +8.5       0         0    91,259   13,448
 ===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
@@ -78,7 +79,10 @@ gate; its final stage from the func hold swap on was run by hand with
 which failed the ir check (VSS 2.016%). Run 25 is the final stage of
 c8d0669 (M7 supply straps after routing) inside ``make`` on run 24's
 routed block in the same clone, and its sign-off (SIGNOFF PASS, VSS drop
-1.79%). Overflow is the global router's, where it was run on the
+1.79%). Run 26 builds d10a6ba from an empty build folder inside ``make``;
+its row is the route gate's (run 24's figures again) and detailed
+routing's DRC; it stopped in the final stage when its session ended, and
+the replaced machine kept nothing after that. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records
@@ -115,4 +119,5 @@ Run  Record
 23   run23_route_window.rst
 24   run24_rebuild_mended_rtl.rst
 25   run25_m7_supply_straps.rst
+26   run26_clean_build_signoff.rst
 ===  ======================================

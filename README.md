@@ -42,14 +42,14 @@ build folder.
 Its own checks passed but for the spare-cell check, which miscounted a
 leaf net carrying a dummy load of the tree builder (mended in d10a6ba and
 then passing on that block), and the hand-off views and worst paths, which
-had not ended. Run 26 builds the block in a clean clone of d10a6ba with an
-empty build folder (no flow input has changed since c8d0669): `make final
-THREADS=8` (the flow's pinned thread count), then, in the same clone,
-`make signoff SIGNOFF_ARGS=--record THREADS=14`, which finds every stage
-up to date and runs sign-off and the own checks. Its stages to the end
-of detailed routing gave run 24's figures again, with no routing violation
-left (record in `runs/run26_clean_build_signoff.rst`); its final stage and
-sign-off were running when this README was written, and until they end the
+had not ended. Run 26 built the block in a clean clone of d10a6ba with an
+empty build folder (no flow input has changed since c8d0669) with `make
+final THREADS=8` (the flow's pinned thread count), to be followed in the
+same clone by `make signoff SIGNOFF_ARGS=--record THREADS=14`. Its stages
+to the end of detailed routing gave run 24's figures again, with no
+routing violation left; it stopped in the final stage when its session
+ended, and the machine was then replaced with its clone (record in
+`runs/run26_clean_build_signoff.rst`). It has no sign-off verdict, so the
 figures below are run 25's.
 
 | Target | Required | Measured | Source |
@@ -144,9 +144,8 @@ rails of the mended RTL's block (run 25, with the M7 straps of c8d0669).
 
 ## Open
 
-- Run 26 (the mended RTL's block from an empty build folder inside
-  `make`, with sign-off's record step and the own checks) had not ended
-  when this README was written.
+- The mended RTL's block has no sign-off from an empty build folder
+  inside `make`: run 26 stopped in its final stage (above).
 - No `signoff run --release` has been run on a block of the mended RTL;
   release 1.0 remains the last release.
 - Hand-off views and worst paths of the mended RTL's block: not ended in

@@ -109,7 +109,7 @@
       "+test=burst-beam5 +seed=7",
       "+test=interferer +seed=8",
       "+test=plateau +seed=9",
-      "+test=zero +seed=10",
+      "+test=zero-table +seed=10",
       "+test=fullscale +seed=11",
       "+test=lane-fast +seed=12"
     ]

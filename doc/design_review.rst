@@ -15,10 +15,12 @@ Each finding is given in the following table with its failing case, its
 severity, the fix that is now in the specification or the reason for none, and
 the run that covers it. The testbench runs are named by their test:
 workload, restart, resets, apb, backpressure, session2, burst-beam5,
-interferer, plateau, zero, fullscale and lane-fast. The six from session2 to
+interferer, plateau, zero-table, fullscale and lane-fast. The six from session2 to
 fullscale replay the model's cases in tests/cases and check every report
-against the reference model. All of them
-pass on the RTL, last in the bench of run 15b (6d75e9a), and the restart
+against the reference model; zero-table replays case zero, then case
+table, which no finding names (it shows each NCO table entry one step
+off). All of them
+pass on the RTL, last in the bench check whose commit the README names, and the restart
 run passes on the final netlist, last in run 15a. The long-window run, an own check of
 ``make signoff`` that no bench run of the sign-off command names, covers
 a window over 65,536 samples. model/check_model.py is
@@ -207,7 +209,7 @@ the model's self-check. A run marked planned has not been run yet.
      - low
      - Ties go to the lowest bin, the compare is strict, and the shorter side
        has one more return stage.
-     - zero, and model/check_model.py at 6 to 10 columns, odd counts
+     - zero-table (case zero), and model/check_model.py at 6 to 10 columns, odd counts
        included
    * - R20
      - The window was counted per beam by arrival, and hypothesis_cycles was

@@ -1224,6 +1224,11 @@ plateau      R16         1,190        clean preambles with a 72-sample cyclic pr
 zero         R19         320          real-valued input with exact ties between bins b and B-b at threshold 0,
                                       then a window of all-zero input in which nothing passes
 fullscale    R9          1,088        saturating preambles that exercise every report field
+table        6.1         301          one window of length 1 at REQUANT_SHIFT 13 and threshold 0; an anchor sample
+                                      and its partner one repetition back make every beam detect, and probes
+                                      before the anchor lie next to rounding points of section 6.1, step 4, so
+                                      that any of the 257 entries of the quarter-wave table one step up or down
+                                      moves a probe across one and changes E (under 1,024, so reported exactly)
 ===========  ==========  ===========  ==============================================================================
 
 The file formats and the way two sessions are joined are given at the head of
@@ -1233,9 +1238,14 @@ which they record, and are written again whenever NUM_COLUMNS changes.
 The model's self-check (``model/check_model.py``) also covers the running sums
 against their recursion, the NCO table, the Cauchy-Schwarz bound for every B
 from 18 to 30, the column chains and merge at every column count against a
-brute-force search, a window of 80,000 samples with a delay above 65,536, and
-the plateau rule at eight offsets. It fails when the committed cases differ
-from a fresh run of the generator.
+brute-force search, a window of 80,000 samples with a delay above 65,536,
+the plateau rule at eight offsets, and the table case: the case
+generator's quarter-wave indexing gives the full tables, and each of the
+514 one-step changes of the quarter wave changes one of the case's
+reports. It fails when the committed cases differ from a fresh run of the
+generator. With
+``--inject-error`` it gives the long window a wrong expected delay and
+builds the table case without its probes, and both checks must fail.
 
 13.2 Testbench figures
 ----------------------

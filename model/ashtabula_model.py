@@ -68,15 +68,19 @@ def requantize(value, shift):
     return np.clip(rounded, -127, 127)
 
 
-def precompensate(in_i, in_q, frequency, requant_shift):
-    """16-bit I/Q of one beam, sample index 0 at the release, to 8-bit I/Q."""
+def precompensate(in_i, in_q, frequency, requant_shift, tables=None):
+    """16-bit I/Q of one beam, sample index 0 at the release, to 8-bit I/Q.
+
+    tables: (COS, SIN) over the 1024 angles, the specification's by default.
+    """
+    cosine_table, sine_table = (COS_TABLE, SIN_TABLE) if tables is None else tables
     in_i = np.asarray(in_i, dtype=np.int64)
     in_q = np.asarray(in_q, dtype=np.int64)
     index = np.arange(len(in_i), dtype=np.uint64)
     phase = (index * np.uint64(frequency & 0xFFFF_FFFF)) & np.uint64(0xFFFF_FFFF)
     angle = (phase >> np.uint64(22)).astype(np.int64)
-    cosine = COS_TABLE[angle]
-    sine = SIN_TABLE[angle]
+    cosine = cosine_table[angle]
+    sine = sine_table[angle]
     rotated_i = in_i * cosine + in_q * sine
     rotated_q = in_q * cosine - in_i * sine
     return requantize(rotated_i, requant_shift), requantize(rotated_q, requant_shift)
@@ -246,9 +250,9 @@ def check_bounds(near, far, best_magnitude):
 class BeamHypotheses:
     """Per-hypothesis results of one beam, index n = 0 .. N-1."""
 
-    def __init__(self, in_i, in_q, frequency, registers, num_columns):
+    def __init__(self, in_i, in_q, frequency, registers, num_columns, tables=None):
         bins = 3 * num_columns
-        self.x_i, self.x_q = precompensate(in_i, in_q, frequency, registers["REQUANT_SHIFT"])
+        self.x_i, self.x_q = precompensate(in_i, in_q, frequency, registers["REQUANT_SHIFT"], tables)
         self.lag_re, self.lag_im, self.near, self.far = running_sums(self.x_i, self.x_q)
         self.magnitude = bin_magnitudes(self.lag_re, self.lag_im, bins)
         self.bin, self.best = best_bin_brute(self.magnitude)

@@ -180,6 +180,20 @@ def check_long_window(num_columns, inject_error):
 
 
 # ============================================================================
+# Quarter-wave table, one entry one step off
+# ============================================================================
+def check_table(num_columns, inject_error):
+    quarter_tables = make_cases.quarter_tables(make_cases.quarter_wave())
+    check(np.array_equal(quarter_tables[0], model.COS_TABLE) and np.array_equal(quarter_tables[1], model.SIN_TABLE),
+          "NCO tables equal the quarter wave as the RTL indexes it")
+    try:
+        make_cases.case_table(num_columns, probes=not inject_error)
+        check(True, "case table: each of the 514 one-step changes of a quarter-wave entry changes a report")
+    except make_cases.CaseError as error:
+        check(False, f"case {error}")
+
+
+# ============================================================================
 # Committed cases against the generator
 # ============================================================================
 def check_cases_current(num_columns):
@@ -200,7 +214,8 @@ def check_cases_current(num_columns):
 def main():
     parser = argparse.ArgumentParser(description="Self-checks of the reference model.")
     parser.add_argument("--inject-error", action="store_true",
-                        help="give the long-window check a wrong expected delay, which must fail")
+                        help="give the long-window check a wrong expected delay and build case table "
+                             "without its probes, both of which must fail")
     arguments = parser.parse_args()
 
     num_columns = model.read_num_columns()
@@ -212,6 +227,7 @@ def main():
     check_plateau(num_columns)
     check_report_fields()
     check_long_window(num_columns, arguments.inject_error)
+    check_table(num_columns, arguments.inject_error)
     check_cases_current(num_columns)
 
     if failures:

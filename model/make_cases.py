@@ -461,6 +461,194 @@ def case_fullscale(num_columns):
     return case
 
 
+# ============================================================================
+# NCO table probes
+# ============================================================================
+# The RTL stores the tables as one quarter wave of 257 15-bit magnitudes and
+# takes each sign from the angle (section 6.1 of the specification gives the
+# full tables that this reproduces). A probe is a sample whose rotated parts
+# round to small values, 0 where the search finds such a sample, one of them
+# so near a rounding point that one entry of the quarter wave one step up or
+# down moves it across. The window's E, under 1024 and so reported exactly,
+# then changes unless two probes move it by opposite amounts, and the case
+# adds probes until every change shows.
+TABLE_SHIFT   = 13
+TABLE_START   = 300
+TABLE_ANCHOR  = 3
+QUARTER_MASK  = (1 << 15) - 1
+
+
+def quarter_wave():
+    return np.floor(32767.0 * np.sin(2.0 * np.pi * np.arange(257) / 1024) + 0.5).astype(np.int64)
+
+
+def quarter_tables(quarter):
+    """COS and SIN over 1024 angles from a quarter wave, as the RTL indexes it."""
+    angle = np.arange(1024)
+    low = angle & 0xFF
+    upper = (angle >> 8) & 1
+    sine_index = np.where(upper == 1, 256 - low, low)
+    cosine_index = np.where(upper == 1, low, 256 - low)
+    sine_sign = np.where(angle >> 9 == 1, -1, 1)
+    cosine_sign = np.where((angle >> 9) ^ upper == 1, -1, 1)
+    return cosine_sign * quarter[cosine_index], sine_sign * quarter[sine_index]
+
+
+def table_changes():
+    """Every quarter-wave entry one step up and one step down, in 15 bits."""
+    quarter = quarter_wave()
+    for entry in range(257):
+        for step in (1, -1):
+            changed = quarter.copy()
+            changed[entry] = (changed[entry] + step) & QUARTER_MASK
+            yield entry, step, quarter_tables(changed)
+
+
+def rotate(in_i, in_q, cosine, sine, shift):
+    """Requantized parts of one rotation, section 6.1 steps 3 to 5."""
+    return (model.requantize(in_i * cosine + in_q * sine, shift),
+            model.requantize(in_q * cosine - in_i * sine, shift))
+
+
+def find_probe(cosine, sine, changed_cosine, changed_sine, shift, level):
+    """(I, Q) whose parts round to at most level in size, one of them next to a
+    rounding point that the change of the table moves it across; None if there
+    is none."""
+    half = 1 << (14 + shift)
+    reach = (2 * level + 3) << (shift - 1)
+    # Every ninth value across the reach keeps the search short
+    free = np.arange(-reach, reach + 1, 9, dtype=np.int64)
+    candidates = []
+    # Put either part just below or just above one of its rounding points
+    # (2k + 1) 2^(t-1), solving for I or for Q.
+    for point in range(-2 * level - 1, 2 * level + 2, 2):
+        for solve_for_i in (True, False):
+            for part_i in (True, False):
+                if part_i:
+                    # y_i = I c + Q s
+                    gain, other = (cosine, sine) if solve_for_i else (sine, cosine)
+                else:
+                    # y_q = Q c - I s
+                    gain, other = (-sine, cosine) if solve_for_i else (cosine, -sine)
+                if gain == 0:
+                    continue
+                solved = np.floor_divide(point * half - 1 - free * other, gain)
+                for offset in (0, 1):
+                    value = solved + offset
+                    pair = (value, free) if solve_for_i else (free, value)
+                    candidates.append(np.stack(pair))
+    pairs = np.concatenate(candidates, axis=1)
+    in_i, in_q = pairs
+    fits = (np.abs(in_i) <= FULL_SCALE) & (np.abs(in_q) <= FULL_SCALE)
+    base_i, base_q = rotate(in_i, in_q, cosine, sine, shift)
+    new_i, new_q = rotate(in_i, in_q, changed_cosine, changed_sine, shift)
+    small = (np.abs(base_i) <= level) & (np.abs(base_q) <= level)
+    good = fits & small & ((new_i != base_i) | (new_q != base_q))
+    if not np.any(good):
+        return None
+    cost = (base_i * base_i + base_q * base_q) * (1 << 20) + np.maximum(np.abs(in_i), np.abs(in_q))
+    best = int(np.argmin(np.where(good, cost, 1 << 60)))
+    return int(in_i[best]), int(in_q[best])
+
+
+def anchor_input(angle, shift):
+    """(I, Q) that rotates to (TABLE_ANCHOR, 0) at this angle."""
+    value = TABLE_ANCHOR * (1 << (15 + shift)) / 32767.0 * np.exp(2j * np.pi * angle / 1024)
+    return int(round(value.real)), int(round(value.imag))
+
+
+def table_words(samples_i, samples_q, registers, num_columns, tables, base_x=None):
+    """Report word of each beam in the one window with the given tables; with
+    base_x, only of the beams whose requantized samples differ from it."""
+    words = {}
+    for beam in range(model.NUM_BEAMS):
+        frequency = registers["NCO_FREQ"][beam]
+        if base_x is not None:
+            x_i, x_q = model.precompensate(samples_i[beam], samples_q[beam], frequency,
+                                           registers["REQUANT_SHIFT"], tables)
+            if np.array_equal(x_i, base_x[beam][0]) and np.array_equal(x_q, base_x[beam][1]):
+                continue
+        hypotheses = model.BeamHypotheses(samples_i[beam], samples_q[beam], frequency, registers,
+                                          num_columns, tables)
+        peak = model.window_peak(hypotheses, registers["WINDOW_START"], registers["WINDOW_LENGTH"])
+        words[beam] = model.report_word(beam, *peak)
+    return words
+
+
+def case_table(num_columns, probes=True):
+    """Probes of every quarter-wave entry, one step up and one step down."""
+    shift = TABLE_SHIFT
+    start = TABLE_START
+    registers = default_registers(THRESHOLD=0, WINDOW_START=start, WINDOW_LENGTH=1, REQUANT_SHIFT=shift)
+    count = start + 1
+    samples_i = np.zeros((model.NUM_BEAMS, count), dtype=np.int64)
+    samples_q = np.zeros((model.NUM_BEAMS, count), dtype=np.int64)
+    free_places = {}
+    for beam in range(model.NUM_BEAMS):
+        # Angle step 2 beam + 1 per sample, so the 255 probe places of a beam,
+        # the samples after the anchor's partner, have distinct angles.
+        registers["NCO_FREQ"][beam] = (2 * beam + 1) << 22
+        angles = (np.arange(count) * (2 * beam + 1)) % 1024
+        # The anchor and its partner one repetition back make the one
+        # hypothesis pass at threshold 0 with E = 9 before any probe.
+        for index in (start - model.REP_LENGTH, start):
+            samples_i[beam, index], samples_q[beam, index] = anchor_input(angles[index], shift)
+        for index in range(start - model.REP_LENGTH + 1, start):
+            free_places.setdefault(int(angles[index]), []).append((beam, index))
+
+    base_cosine, base_sine = model.COS_TABLE, model.SIN_TABLE
+    changes = list(table_changes())
+
+    def add_probe(entry, step, cosine, sine):
+        moved = np.nonzero((cosine != base_cosine) | (sine != base_sine))[0]
+        # The smallest parts that show the change, 0 where possible
+        for level in range(4):
+            for angle in moved:
+                if not free_places.get(int(angle)):
+                    continue
+                probe = find_probe(int(base_cosine[angle]), int(base_sine[angle]),
+                                   int(cosine[angle]), int(sine[angle]), shift, level)
+                if probe is not None:
+                    beam, index = free_places[int(angle)].pop(0)
+                    samples_i[beam, index], samples_q[beam, index] = probe
+                    return
+        raise CaseError(f"table: no probe place left for entry {entry} step {step:+d}")
+
+    def unseen_changes():
+        base_words = table_words(samples_i, samples_q, registers, num_columns, None)
+        base_x = [model.precompensate(samples_i[beam], samples_q[beam], registers["NCO_FREQ"][beam], shift)
+                  for beam in range(model.NUM_BEAMS)]
+        unseen = []
+        for entry, step, tables in changes:
+            words = table_words(samples_i, samples_q, registers, num_columns, tables, base_x)
+            if all(words[beam] == base_words[beam] for beam in words):
+                unseen.append((entry, step, tables))
+        return unseen
+
+    # One probe for every change, then more where probes of one entry that
+    # move E both ways leave it unchanged
+    unseen = changes if probes else []
+    for _ in range(4 if probes else 0):
+        for entry, step, (cosine, sine) in unseen:
+            add_probe(entry, step, cosine, sine)
+        unseen = unseen_changes()
+        if not unseen:
+            break
+    if not probes:
+        unseen = unseen_changes()
+    require(not unseen, f"table: {len(unseen)} of {len(changes)} one-step entry changes leave the reports alone "
+                        f"({', '.join(f'{entry}{step:+d}' for entry, step, _ in unseen[:6])})")
+
+    case = Case("table", registers)
+    case.add_session(list(zip(samples_i, samples_q)))
+    result = case.run(num_columns)[0]
+    for beam in range(model.NUM_BEAMS):
+        found = peak_of(result, 0, beam)
+        # Below 1024 the report gives E exactly (section 6.7 of the specification)
+        require(found[0] and found[2] == 0 and found[4] < 1024, f"table: beam {beam} gives {found}")
+    return case
+
+
 CASES = {
     "workload":   case_workload,
     "session2":   case_session2,
@@ -470,6 +658,7 @@ CASES = {
     "plateau":    case_plateau,
     "zero":       case_zero,
     "fullscale":  case_fullscale,
+    "table":      case_table,
 }
 
 

@@ -202,3 +202,9 @@ fails   = "bench:run/test=lane-fast,seed=12"
 name    = "read_data_cleared_by_reset"
 patch   = "tests/faults/read_data_cleared_by_reset.patch"
 fails   = "bench:run/test=resets,seed=3"
+
+# One quarter-wave table entry one step up
+[[fault]]
+name    = "quarter_sine_entry_152_up"
+patch   = "tests/faults/quarter_sine_entry_152_up.patch"
+fails   = "bench:run/test=zero-table,seed=10"

@@ -75,7 +75,7 @@ figures below are run 25's.
 | Scan chains | 8, within 10% | 8 chains of 2,244 to 2,248 flops; shift simulation passes on the routed netlist | run 25, scan shift |
 | Coverage | 90% of lines and branches | 100% of lines and branches | run 25, `signoff` coverage |
 | Mutants | 85% of all, 70% of control | 93.3% of all (28 of 30), 90% of control (18 of 20) | run 25, `signoff` mutants |
-| Project faults | each caught by the check it names | 6 of 6 | run 25, `signoff` faults |
+| Project faults | each caught by the check it names | 6 of 6 in run 25; 7 of 7 with quarter_sine_entry_152_up in a faults check of 8cb739d | run 25 and 8cb739d, `signoff` faults |
 | Long window (review finding R9) | a window over 65,536 samples, each report field against the model | pass | run 25, `make long-window` |
 | Restarts | equal frame-pulse latency, lane latency at most 70.53 ns | 77 core cycles at every restart, lane latency at most 51.011 ns, on RTL and the final netlist | run 25, restart table |
 | Four-state reset | no control output unknown after reset | pass | run 25, `make four-state` |
@@ -140,7 +140,12 @@ and final-stage steps, `make signoff` with the project's own checks, the
 sign-off record in `runs/signoff.csv`, CI, release 1.0 (signed off, with
 the two faults above), the mend of both faults with their bench runs and
 project faults (c6c0f51, 0b6433d), and a static drop under 2% on both
-rails of the mended RTL's block (run 25, with the M7 straps of c8d0669).
+rails of the mended RTL's block (run 25, with the M7 straps of c8d0669),
+and case table (8cb739d), which shows any entry of the NCO's quarter-wave
+table one step up or down in a report: the bench run zero-table fails on
+the entry 152 fault of `rtl/doppler_precomp.sv` line 365 (26320 for
+26319), the project fault quarter_sine_entry_152_up plants it, and every
+bench run passes on the RTL in the CI-style run of 8cb739d.
 
 ## Open
 
@@ -156,8 +161,8 @@ rails of the mended RTL's block (run 25, with the M7 straps of c8d0669).
   45 min on 14 threads.
 - The cell count stays above the required 50,000, though the command's
   size check passes.
-- Mutants: the check passes with four survivors (the CI-style run of
-  2bb0232 lists them; they are release 1.0's four, the last at a line
+- Mutants: the check passes with four survivors (the CI-style runs of
+  2bb0232 and 8cb739d list them; they are release 1.0's four, the last at a line
   moved by the mend). repetition_buffer.sv line 68 (period_index bit 12 stuck at 0)
   needs a window past sample index 4,096, which only the long-window run
   reaches, beyond the bench's time budget; the project fault
@@ -167,9 +172,13 @@ rails of the mended RTL's block (run 25, with the M7 straps of c8d0669).
   register's enable) and lane_align.sv line 145 (the reset term of the
   buffer error event stuck at 1) no legal stimulus was found that reaches
   an output; the reasoning is in run 14's record, and it is not a proof.
-- The bench's runs take about 72 s in all against the command's advice of
-  40 s (its bench check passes with a note); run 15's record has the
-  profile.
+- The bench's runs took 127 s in all in the CI-style run of 8cb739d on
+  this machine, against the command's advice of 40 s (its bench check
+  passes with a note); a bench check of 0d6e8f8, before case table,
+  read 146 s at 12 jobs on the same machine, so the figure moves with the
+  load beside it more than with the case's 301 samples per beam. Run 15's
+  record has a profile of the runs as they were then
+  (about 72 s in all).
 - Four-state reset coverage by a project fault is only the APB ready
   output; the four-state simulation's own demonstration covers the report
   valid output.

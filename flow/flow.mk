@@ -154,11 +154,16 @@ $(flow_results)/5_1_0_grt_window.odb: $(flow_results)/4_cts.odb $(flow_stamps)/r
 	    $(call flow_run,$(flow_dir)/route_clock_window.tcl,5_1_0_grt_window)
 	mv $(flow_results)/5_1_0_grt_window_out.odb $@
 
-$(flow_results)/5_route.odb: $(flow_results)/5_1_0_grt_window.odb $(flow_stamps)/route
+#
+# The repairs end in 5_1_1_grt_shift.odb, a target of its own, so that a run
+# stopped during detailed routing starts again at the route gate.
+$(flow_results)/5_1_1_grt_shift.odb: $(flow_results)/5_1_0_grt_window.odb $(flow_stamps)/route
 	ROUTE_REPAIR_INPUT=5_1_0_grt_window ROUTE_REPAIR_SDC=5_1_0_grt_clock.sdc \
 	    $(call flow_hold_run,$(flow_dir)/route_repair.tcl,5_1_0_grt_repair) || { rm -f $@; exit 1; }
 	SHIFT_HOLD_STAGE=route SHIFT_HOLD_INPUT=5_1_grt SHIFT_HOLD_OUTPUT=5_1_1_grt_shift \
 	    $(call flow_hold_run,$(flow_dir)/shift_hold.tcl,5_1_1_grt_shift) || { rm -f $@; exit 1; }
+
+$(flow_results)/5_route.odb: $(flow_results)/5_1_1_grt_shift.odb $(flow_stamps)/route
 	cp $(flow_results)/5_1_1_grt_shift.odb $(flow_results)/5_1_grt.odb
 	$(call flow_route_gate,$(flow_work)/route_gate.log) || { rm -f $@; exit 1; }
 	ROUTE_GATE_CHECKS_INPUT=5_1_grt \

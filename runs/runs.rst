@@ -38,6 +38,7 @@ Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  
 24   076fda3  sign-off (ir)      +9.0      0.0        +2.0       0         0    91,259   13,448
 25   c8d0669  sign-off           +8.5      0.0        +2.2       0         0    91,259   13,448
 26   d10a6ba  detailed routing   +0.2      0.0        +8.5       0         0    91,259   13,448
+27   da376a4  route gate         +0.2      0.0        +8.5       0         n/a  91,259   13,448
 ===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
@@ -82,7 +83,12 @@ routed block in the same clone, and its sign-off (SIGNOFF PASS, VSS drop
 1.79%). Run 26 builds d10a6ba from an empty build folder inside ``make``;
 its row is the route gate's (run 24's figures again) and detailed
 routing's DRC; it stopped in the final stage when its session ended, and
-the replaced machine kept nothing after that. Overflow is the global router's, where it was run on the
+the replaced machine kept nothing after that. Run 27 builds the
+same flow inputs from an empty build folder inside ``make``, in a clone
+of 1b66a2a fast-forwarded to da376a4 during its route repairs (da376a4
+splits the route recipe into two targets, with the same commands and no
+changed stage input); its row is the route gate's, equal to run 26's,
+and its record gives how far detailed routing and the later steps got. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records
@@ -120,4 +126,5 @@ Run  Record
 24   run24_rebuild_mended_rtl.rst
 25   run25_m7_supply_straps.rst
 26   run26_clean_build_signoff.rst
+27   run27_clean_build_signoff.rst
 ===  ======================================

@@ -43,14 +43,19 @@ Its own checks passed but for the spare-cell check, which miscounted a
 leaf net carrying a dummy load of the tree builder (mended in d10a6ba and
 then passing on that block), and the hand-off views and worst paths, which
 had not ended. Run 26 built the block in a clean clone of d10a6ba with an
-empty build folder (no flow input has changed since c8d0669) with `make
-final THREADS=8` (the flow's pinned thread count), to be followed in the
-same clone by `make signoff SIGNOFF_ARGS=--record THREADS=14`. Its stages
-to the end of detailed routing gave run 24's figures again, with no
-routing violation left; it stopped in the final stage when its session
-ended, and the machine was then replaced with its clone (record in
-`runs/run26_clean_build_signoff.rst`). It has no sign-off verdict, so the
-figures below are run 25's.
+empty build folder (no flow input has changed since c8d0669); it stopped
+in the final stage when its session ended, and the machine was then
+replaced with its clone (record in `runs/run26_clean_build_signoff.rst`).
+Run 27 builds it again inside `make` from an empty build folder, in a
+clean clone of 1b66a2a fast-forwarded to da376a4 during the route stage's
+repairs (da376a4 gives those repairs a make target of their own, so that
+a make stopped in detailed routing starts again at the route gate; the
+stage commands and inputs are unchanged). Its stages to the route gate
+gave run 24's and run 26's figures again, and detailed routing started at
+10:16 on 2026-12-31, on a machine whose stages take 1.4 to 1.8 times as
+long as run 26's (record in `runs/run27_clean_build_signoff.rst`, which
+says how far it got). It has no sign-off verdict yet, so the figures below
+are run 25's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -80,7 +85,7 @@ figures below are run 25's.
 | Restarts | equal frame-pulse latency, lane latency at most 70.53 ns | 77 core cycles at every restart, lane latency at most 51.011 ns, on RTL and the final netlist | run 25, restart table |
 | Four-state reset | no control output unknown after reset | pass | run 25, `make four-state` |
 | Spare cells | 48 clusters, fixed before the tree (design review, F1) | pass (d10a6ba's check) | run 25, `make spares` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | not ended in run 25 | run 26 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | not ended in run 25 | run 25 |
 | Die area | at most 48,170 um2 (locked goal) | 48,169 um2 (432.989 x 111.247 um) | `flow/config.mk`; run 25, `signoff` goals |
 | Cells | about 50,000 | 91,259 synthesized by the command's count (106,612 placed with the spares, tree, repair and taps) | run 25; open against the requirement |
 | Hold buffers | | 7,077, none after detailed routing | run 25, `make hold-buffers` |
@@ -150,7 +155,8 @@ bench run passes on the RTL in the CI-style run of 8cb739d.
 ## Open
 
 - The mended RTL's block has no sign-off from an empty build folder
-  inside `make`: run 26 stopped in its final stage (above).
+  inside `make`: run 26 stopped in its final stage, and run 27 had reached
+  detailed routing when this README was last committed (above).
 - No `signoff run --release` has been run on a block of the mended RTL;
   release 1.0 remains the last release.
 - Hand-off views and worst paths of the mended RTL's block: not ended in
@@ -158,7 +164,8 @@ bench run passes on the RTL in the CI-style run of 8cb739d.
 - Flow time: synthesis to the end of detailed routing took 4 h 19 min on
   8 threads in run 24 (detailed routing 2 h 16 min at a peak of 41.7 GB),
   the final stage 52 min in run 25, sign-off with the own checks about
-  45 min on 14 threads.
+  45 min on 14 threads. On run 27's machine synthesis to the route gate
+  took 3 h 30 min (run 26: 2 h 20 min).
 - The cell count stays above the required 50,000, though the command's
   size check passes.
 - Mutants: the check passes with four survivors (the CI-style runs of

@@ -87,8 +87,9 @@ the replaced machine kept nothing after that. Run 27 builds the
 same flow inputs from an empty build folder inside ``make``, in a clone
 of 1b66a2a fast-forwarded to da376a4 during its route repairs (da376a4
 splits the route recipe into two targets, with the same commands and no
-changed stage input); its row is the route gate's, equal to run 26's,
-and its record gives how far detailed routing and the later steps got. Overflow is the global router's, where it was run on the
+changed stage input); its row is the route gate's, equal to run 26's;
+its detailed routing was running, too slowly to end before its session
+stopped, when its row was written. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records

@@ -51,11 +51,13 @@ clean clone of 1b66a2a fast-forwarded to da376a4 during the route stage's
 repairs (da376a4 gives those repairs a make target of their own, so that
 a make stopped in detailed routing starts again at the route gate; the
 stage commands and inputs are unchanged). Its stages to the route gate
-gave run 24's and run 26's figures again, and detailed routing started at
-10:16 on 2026-12-31, on a machine whose stages take 1.4 to 1.8 times as
-long as run 26's (record in `runs/run27_clean_build_signoff.rst`, which
-says how far it got). It has no sign-off verdict yet, so the figures below
-are run 25's.
+gave run 24's and run 26's figures again. Detailed routing started at
+10:16 on 2026-12-31; its first two iterations gave run 26's violation
+counts in 2 h 48 min, against about 71 min on run 26's machine, so it
+could not end before its session stopped (record in
+`runs/run27_clean_build_signoff.rst`). Its clone keeps the databases up
+to the route gate, from which `make final` starts again. It has no
+sign-off verdict, so the figures below are run 25's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -155,8 +157,8 @@ bench run passes on the RTL in the CI-style run of 8cb739d.
 ## Open
 
 - The mended RTL's block has no sign-off from an empty build folder
-  inside `make`: run 26 stopped in its final stage, and run 27 had reached
-  detailed routing when this README was last committed (above).
+  inside `make`: run 26 stopped in its final stage, and run 27 in
+  detailed routing (above).
 - No `signoff run --release` has been run on a block of the mended RTL;
   release 1.0 remains the last release.
 - Hand-off views and worst paths of the mended RTL's block: not ended in
@@ -165,7 +167,8 @@ bench run passes on the RTL in the CI-style run of 8cb739d.
   8 threads in run 24 (detailed routing 2 h 16 min at a peak of 41.7 GB),
   the final stage 52 min in run 25, sign-off with the own checks about
   45 min on 14 threads. On run 27's machine synthesis to the route gate
-  took 3 h 30 min (run 26: 2 h 20 min).
+  took 3 h 30 min (run 26: 2 h 20 min), and the first two iterations of
+  detailed routing 2 h 48 min (run 26: about 71 min).
 - The cell count stays above the required 50,000, though the command's
   size check passes.
 - Mutants: the check passes with four survivors (the CI-style runs of

@@ -72,10 +72,10 @@ The route gate read (its transition line shortened)::
 Detailed routing started at 10:16:11 on 8 threads. Its first two
 iterations left run 26's counts of violations (42,861 and 7,072) and took
 1 h 11 min 24 s and 1 h 36 min 21 s, at a peak of 42.4 GB; the third had
-started when this part of the record was committed (13:27). Run 26's whole
-detailed routing took 2 h 51 min on its machine, and at this machine's
-rate the rest was not going to end before the session stopped, which ends
-the run.
+started when the run was stopped by hand at 13:27. Run 26's whole
+detailed routing took 2 h 51 min on its machine; at this machine's rate
+the rest could not end before the session stopped, and stopping it freed
+the memory for a CI-style run of main's head.
 
 The clone, its build folder and its logs are kept. ``5_1_1_grt_shift.odb``
 (10:10:38) is newer than its inputs, so a ``make final THREADS=8`` in the

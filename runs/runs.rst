@@ -88,8 +88,8 @@ same flow inputs from an empty build folder inside ``make``, in a clone
 of 1b66a2a fast-forwarded to da376a4 during its route repairs (da376a4
 splits the route recipe into two targets, with the same commands and no
 changed stage input); its row is the route gate's, equal to run 26's;
-its detailed routing was running, too slowly to end before its session
-stopped, when its row was written. Overflow is the global router's, where it was run on the
+its detailed routing, too slow to end before its session stopped, was
+stopped by hand after two iterations. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records

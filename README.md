@@ -53,8 +53,8 @@ a make stopped in detailed routing starts again at the route gate; the
 stage commands and inputs are unchanged). Its stages to the route gate
 gave run 24's and run 26's figures again. Detailed routing started at
 10:16 on 2026-12-31; its first two iterations gave run 26's violation
-counts in 2 h 48 min, against about 71 min on run 26's machine, so it
-could not end before its session stopped (record in
+counts in 2 h 48 min, against about 71 min on run 26's machine; it could
+not end before its session stopped and was stopped by hand (record in
 `runs/run27_clean_build_signoff.rst`). Its clone keeps the databases up
 to the route gate, from which `make final` starts again. It has no
 sign-off verdict, so the figures below are run 25's.

@@ -128,4 +128,5 @@ Run  Record
 25   run25_m7_supply_straps.rst
 26   run26_clean_build_signoff.rst
 27   run27_clean_build_signoff.rst
+28   run28_clean_build_signoff.rst
 ===  ======================================

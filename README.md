@@ -13,12 +13,12 @@ port. It is one flat block in ASAP7 at a 1105.92 MHz core clock.
 
 ## Status
 
-Release 1.0 is commit 6279021 (tag `v1.0`): run 13 built it from a clean
-checkout inside `make signoff` and `signoff run` gave SIGNOFF PASS, with
-`signoff run --release` passing in a run of its own (record in
-`runs/run13_release.rst`). That block carries two faults of its RTL, which
-main mends at c6c0f51 and which main's bench and the command's faults check
-catch:
+Release 1.0, commit 6279021 (tag `v1.0`), is the last signed-off layout:
+run 13 built it from a clean checkout inside `make signoff`, `signoff run`
+gave SIGNOFF PASS, and `signoff run --release` passed in a run of its own
+(record in `runs/run13_release.rst`). It carries two faults of its RTL,
+which main mends at c6c0f51 and which main's bench and the command's
+faults check catch:
 
 - A lane whose buffer filled while aligned (a lane clock running fast) was
   never reported; the block now ends the alignment with buffer_error at a
@@ -27,37 +27,14 @@ catch:
   PSLVERR; the held read data now has no reset (interface, section APB
   transfers).
 
-The mended RTL is not yet signed off by the requirements' measure, one
+The mended RTL is not signed off by the requirements' measure, one
 `make signoff` from a clean checkout giving SIGNOFF PASS with every own
-check passing. Run 25 came closest: on the block that main's flow builds
-(commit c8d0669 and later; the M7 supply straps after detailed routing are
-the last flow change) `signoff run` gave `SIGNOFF PASS ashtabula: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, record` in both
-modes, with its record step (record in `runs/run25_m7_supply_straps.rst`).
-Its stages up to detailed routing were made by `make signoff` in a clean
-clone of 835b8d2 with an empty build folder (run 24), whose stage inputs
-are unchanged at c8d0669, and its final stage by `make final` at c8d0669
-in the same clone, so the block was not built at one commit from an empty
-build folder.
-Its own checks passed but for the spare-cell check, which miscounted a
-leaf net carrying a dummy load of the tree builder (mended in d10a6ba and
-then passing on that block), and the hand-off views and worst paths, which
-had not ended. Run 26 built the block in a clean clone of d10a6ba with an
-empty build folder (no flow input has changed since c8d0669); it stopped
-in the final stage when its session ended, and the machine was then
-replaced with its clone (record in `runs/run26_clean_build_signoff.rst`).
-Run 27 builds it again inside `make` from an empty build folder, in a
-clean clone of 1b66a2a fast-forwarded to da376a4 during the route stage's
-repairs (da376a4 gives those repairs a make target of their own, so that
-a make stopped in detailed routing starts again at the route gate; the
-stage commands and inputs are unchanged). Its stages to the route gate
-gave run 24's and run 26's figures again. Detailed routing started at
-10:16 on 2026-12-31; its first two iterations gave run 26's violation
-counts in 2 h 48 min, against about 71 min on run 26's machine; it could
-not end before its session stopped and was stopped by hand (record in
-`runs/run27_clean_build_signoff.rst`). Its clone keeps the databases up
-to the route gate, from which `make final` starts again. It has no
-sign-off verdict, so the figures below are run 25's.
+check passing. Run 28 builds main's flow from an empty build folder to
+that end (record in `runs/run28_clean_build_signoff.rst`); it has no
+verdict yet. The figures below are run 25's, which gave SIGNOFF PASS in
+both modes on a block of the mended RTL whose stages were built at two
+commits and two of whose own checks did not end (record in
+`runs/run25_m7_supply_straps.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -156,19 +133,14 @@ bench run passes on the RTL in the CI-style run of 8cb739d.
 
 ## Open
 
-- The mended RTL's block has no sign-off from an empty build folder
-  inside `make`: run 26 stopped in its final stage, and run 27 in
-  detailed routing (above).
-- No `signoff run --release` has been run on a block of the mended RTL;
-  release 1.0 remains the last release.
-- Hand-off views and worst paths of the mended RTL's block: not ended in
-  run 25.
+- The mended RTL's block has no sign-off from a clean checkout, and no
+  `signoff run --release` has been run on it; release 1.0 remains the
+  last release (Status, above).
 - Flow time: synthesis to the end of detailed routing took 4 h 19 min on
-  8 threads in run 24 (detailed routing 2 h 16 min at a peak of 41.7 GB),
-  the final stage 52 min in run 25, sign-off with the own checks about
-  45 min on 14 threads. On run 27's machine synthesis to the route gate
-  took 3 h 30 min (run 26: 2 h 20 min), and the first two iterations of
-  detailed routing 2 h 48 min (run 26: about 71 min).
+  8 threads in run 24, with detailed routing at a peak of 41.7 GB; the
+  final stage 52 min in run 25; sign-off with the own checks about 45 min
+  on 14 threads. Stages have taken up to 2.3 times as long on other
+  machines of the same kind (run 27's record).
 - The cell count stays above the required 50,000, though the command's
   size check passes.
 - Mutants: the check passes with four survivors (the CI-style runs of

@@ -22,12 +22,51 @@ stage logs.
 1. Synthesis to the route gate
 ==============================
 
-Running when this part of the record was committed.
+Every stage up to the route gate gave run 26's and run 27's figures again.
+The stages took 0.8 times as long as run 26's. A CI-style run of 69a0aa1
+(``.ci/run`` in a clean clone with an empty HOME) ran beside them from
+06:36 and passed.
+
+=================================  ==========  ===============================================
+Stage                              Ended       Note
+=================================  ==========  ===============================================
+start                              06:35:36
+synthesis                          06:39:10    3 min 34 s to ``1_synth.odb``
+floorplan and placement            06:45:58    6 min 48 s
+tree (do-cts)                      07:12:05    26 min 6 s, peak 2.9 GB (run 27: 47 min 33 s)
+tree clock window session          07:13:34    12 swaps (run 27: 12)
+tree shift session                 07:15:26    690 hold buffers (run 27: 690)
+global route step                  07:42:13    26 min 46 s, peak 4.5 GB (run 27: 57 min 23 s)
+route clock window session         07:45:43    205 swaps (run 27: 205)
+route repair session               08:31:15    ``repair_design`` 2,464 buffers in 1,633
+                                               nets; 1,317 hold buffers; 21 leftover
+                                               buffers; second transition repair 59
+                                               buffers in 30 nets; 88 hold buffers
+                                               (run 27: the same)
+route shift session                08:34:35    240 hold buffers (run 27: 240)
+route gate                         08:38:11    pass, every line equal to run 27's
+=================================  ==========  ===============================================
+
+The route gate read (its transition line shortened)::
+
+   HOLD-SLACKS func SS: 27912 endpoints under 100 ps, worst 18.6 ps
+   HOLD-SLACKS func TT: 31285 endpoints under 100 ps, worst 14.1 ps
+   HOLD-SLACKS func FF: 33545 endpoints under 100 ps, worst 8.5 ps
+   HOLD-SLACKS shift SS: 28931 endpoints under 100 ps, worst 18.6 ps
+   HOLD-SLACKS shift TT: 33365 endpoints under 100 ps, worst 14.1 ps
+   HOLD-SLACKS shift FF: 35726 endpoints under 100 ps, worst 8.5 ps
+   ROUTE-GATE window core_clk: 15695 sinks, 352.2 to 420.7 ps, window 68.4 ps, limit 78.0 ps, pass
+   ROUTE-GATE window lane0_clk: 561 sinks, 347.4 to 372.3 ps, window 24.8 ps, limit 78.0 ps, pass
+   ROUTE-GATE window lane1_clk: 561 sinks, 362.1 to 369.8 ps, window 7.7 ps, limit 78.0 ps, pass
+   ROUTE-GATE window lane2_clk: 560 sinks, 349.9 to 382.9 ps, window 33.0 ps, limit 78.0 ps, pass
+   ROUTE-GATE window lane3_clk: 560 sinks, 363.6 to 370.8 ps, window 7.2 ps, limit 78.0 ps, pass
+   ROUTE-GATE transition: 0 pins over the limit at SS, worst 223.1 ps (limit 320.0 ps), pass
 
 2. Detailed routing
 ===================
 
-Not started when this part of the record was committed.
+Started at 08:38 on 8 threads; running when this part of the record was
+committed.
 
 3. Final stage
 ==============

@@ -65,13 +65,16 @@ The route gate read (its transition line shortened)::
 2. Detailed routing
 ===================
 
-Started at 08:38 on 8 threads; running when this part of the record was
-committed.
+Detailed routing ran on 8 threads from 08:38 to 10:59, 2 h 20 min 51 s
+at a peak of 42.6 GB (run 26: 2 h 51 min 9 s, 43.8 GB). It left run 26's
+counts of violations after each iteration (42,861 after the first, 7,072
+after the second) and ended with 0 violations and 677,316 um of wire,
+run 26's figures. Fill ended at 10:59:21.
 
 3. Final stage
 ==============
 
-Not started when this part of the record was committed.
+Started at 10:59; running when this part of the record was committed.
 
 4. Sign-off
 ===========

@@ -74,10 +74,37 @@ run 26's figures. Fill ended at 10:59:21.
 3. Final stage
 ==============
 
-Started at 10:59; running when this part of the record was committed.
+The final stage ran inside the same ``make`` from the routed database, with
+c8d0669's steps, and gave run 25's figures at every step.
+
+=================================  ==========  ===============================================
+Step                               Ended       Note
+=================================  ==========  ===============================================
+fill and final report              11:05:35
+M7 straps                          11:06:26    197 pieces (VDD 98, VSS 99), 15,806 um,
+                                               5,603 via arrays (run 25: the same)
+clock ECO                          11:13:53    core window 77.0 ps, no swap; core mean
+                                               348.0 ps; one lane 1 root cell one step
+                                               slower, lane 1 mean 334.7 to 342.0 ps
+final report, slack run            11:19:38
+shift hold swap                    11:25:17    11 cells, 2 endpoints left under 2 ps
+func hold swap                     11:28:14    2 cells, 0 left under 2 ps
+final report, slack run            11:34:10
+setup swap                         11:40:04    4 cells (RVT to SLVT), 0 endpoints left
+                                               under 0 ps; worst hold on the flow's
+                                               extraction +2.2 ps
+final report and GDS               11:45:18
+=================================  ==========  ===============================================
+
+The final stage took 46 minutes, and ``make final`` 5 h 9 min 42 s from
+the empty build folder. The routed block is drawn in
+``doc/pictures/routed.png`` (``scripts/gds_picture.py`` on
+``6_final.gds``, as ``make routed-picture`` runs it).
 
 4. Sign-off
 ===========
 
-Not started when this part of the record was committed. The mended RTL's
-block has no sign-off verdict from an empty build folder yet.
+``make signoff SIGNOFF_AFTER= SIGNOFF_ARGS=--record THREADS=14`` started
+at 11:45:20; running when this part of the record was committed. The
+mended RTL's block has no sign-off verdict from an empty build folder
+yet.

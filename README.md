@@ -9,7 +9,7 @@ delay hypothesis over 18 Doppler bins in six combiner columns every 9 core
 cycles, and reports each beam's peak delay and bin over a 64-bit valid/ready
 port. It is one flat block in ASAP7 at a 1105.92 MHz core clock.
 
-![Routed block of run 13 (release 1.0), M2 to M9](doc/pictures/routed.png)
+![Routed block of run 28 (the mended RTL), M2 to M9](doc/pictures/routed.png)
 
 ## Status
 

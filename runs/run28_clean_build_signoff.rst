@@ -105,6 +105,42 @@ the empty build folder. The routed block is drawn in
 ===========
 
 ``make signoff SIGNOFF_AFTER= SIGNOFF_ARGS=--record THREADS=14`` started
-at 11:45:20; running when this part of the record was committed. The
-mended RTL's block has no sign-off verdict from an empty build folder
-yet.
+at 11:45:20 in the same clone, with the clone clean at 836d72b, and its
+``signoff run`` gave at 12:19:58::
+
+    SIGNOFF PASS ashtabula: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures (the command's own, on its extraction) are run 25's:
+
+==============================  ==============================================
+Check                           Figure
+==============================  ==============================================
+slack, setup func               +8.5 ps SS, +146.8 ps TT, +215.0 ps FF
+slack, hold                     +17.5 ps SS, +9.0 ps TT, +2.2 ps FF, both modes
+slack, setup shift              +844.9 ps at SS, the recovery check of
+                                ``lane1_rst_n`` under its max delay
+ir                              VDD 1.4587% (10.2 mV at ``clkload14``),
+                                VSS 1.7917% (12.5 mV at
+                                ``clkbuf_5_9__f_core_clk_regs``), at most 2%
+power                           68.82 mW on the workload
+electrical                      worst data slew 0.2374 ns at SS (at most
+                                0.32 ns), no pin over
+clocks                          worst clock slew 37.1 ps at TT
+routing, drc, lvs               0 router violations, drc passes its 258
+                                rules, lvs passes
+faults                          7 of 7
+mutants                         93.3% of all (28 of 30), 90% of control
+coverage                        100% of lines and branches
+gatesim                         24 of 24
+size                            91,259 synthesized cells, 106,612 placed
+wire                            677,316 um, 1,119,386 vias
+==============================  ==============================================
+
+The record step rewrote ``runs/signoff.csv`` in the clone (16 figures),
+and that file is committed as the sign-off record. The static drop is
+under 2% on both rails, so the grid needed no mend.
+
+The own checks were running when this part of the record was committed,
+and ``signoff run signoff/ashtabula.toml --release -j 8 --out
+build/signoff/release`` was started at 12:20:21 in a run of its own, with
+the locked limits beside the clone.

@@ -698,6 +698,9 @@ SDC, per mode                  the constraints of func and of shift, each writte
                                alone                                                             and the chip's port budgets
 =============================  ================================================================  ==========================================
 
+The kit's extraction rules hold one model, so the SS and the FF SPEF are the
+same file, and the corners differ only in the cells' Liberty views.
+
 Each Liberty view is written in a session with one corner loaded, because a
 session with several corners can give the fast view the slow corner's
 clock-to-output delay, which would hide hold misses at the chip level. Flat

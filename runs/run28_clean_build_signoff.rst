@@ -140,7 +140,61 @@ The record step rewrote ``runs/signoff.csv`` in the clone (16 figures),
 and that file is committed as the sign-off record. The static drop is
 under 2% on both rails, so the grid needed no mend.
 
-The own checks were running when this part of the record was committed,
-and ``signoff run signoff/ashtabula.toml --release -j 8 --out
+``make signoff`` then ran the eleven own checks, which all passed, and
+ended at 12:41 with exit 0. Its summary names the clone's commit as
+``836d72b with local changes``: the one change is the record step's own
+rewrite of ``runs/signoff.csv``. The figures are run 25's, and the two
+checks that did not end in run 25 passed:
+
+=================  =======  ================================================
+Check              Result   Figures
+=================  =======  ================================================
+four_state         PASS
+long_window        PASS
+scan_shift         PASS     8 chains of 2,244 to 2,248 flops, every bit
+                            shifted through on the routed netlist
+gray_table         PASS     longest bit 256.1 ps, largest skew 116.2 ps
+restart_table      PASS     77 cycles at every restart, lane latency at
+                            most 51.011 ns, on RTL and the final netlist
+clock_report       PASS     core mean 348.0 ps at SS, window 77.0 ps at SS
+                            and 66.2 ps at FF; lanes 343.2, 342.0, 347.0,
+                            347.2 ps; port registers core 22.7 ps, lanes
+                            3.9 to 15.1 ps at SS
+clock_slew         PASS     worst 76.4 ps at SS, 67.2 ps at FF (limit 80 ps)
+utilization        PASS     54.6% at the start, 62.3% routed; SLVT 22.5%
+                            (23,943 of 106,612 cells)
+spares             PASS     every placed cell within 30 um of a cluster
+                            centre (largest 24.14 um)
+handoff            PASS     every view written and read back
+worst_paths        PASS     setup func SS +8.5 ps, hold func FF +2.2 ps
+=================  =======  ================================================
+
+By the requirements' measure, one ``make signoff`` from a clean checkout
+giving SIGNOFF PASS with every own check passing, the mended RTL's block is
+signed off: the block of ``make final`` above and this ``make signoff``,
+in one clone whose stage inputs did not change between them.
+
+The hand-off views in the clone's ``build/handoff``, with the first 16
+digits of their SHA-256:
+
+========================  ================  ======================================
+View                      SHA-256 (16)      Note
+========================  ================  ======================================
+ashtabula.gds             95a190f84630f1cd  equal to the flow's ``6_final.gds``
+ashtabula.lef             44256bb148433e7a
+ashtabula.v               2ca7d1a5a9887c6f
+ashtabula_SS.spef         99bfb3b9ed67d62b  the same file as FF: the kit's
+ashtabula_FF.spef         99bfb3b9ed67d62b  extraction rules hold one model
+ashtabula_func.sdc        cfe6843a9a83d586
+ashtabula_shift.sdc       c6270726313c23ba
+ashtabula_func_SS.lib     1b4ad707bffc098a
+ashtabula_func_FF.lib     e8fb9728ccc086f3
+ashtabula_shift_SS.lib    7a03e4f8b6c170bb
+ashtabula_shift_FF.lib    e08521bc231a5c96
+port_timing.txt           20129db70bae3f82
+========================  ================  ======================================
+
+``signoff run signoff/ashtabula.toml --release -j 8 --out
 build/signoff/release`` was started at 12:20:21 in a run of its own, with
-the locked limits beside the clone.
+the locked limits beside the clone, and was running when this part of the
+record was committed.

@@ -27,17 +27,15 @@ faults check catch:
   PSLVERR; the held read data now has no reset (interface, section APB
   transfers).
 
-The mended RTL's block, built by run 28 at commit 836d72b inside `make`
-from an empty build folder in a clean clone, gave `SIGNOFF PASS
+The mended RTL is signed off by the requirements' measure in run 28:
+`make final` and then `make signoff` with its record step, in a clean
+clone of commit 836d72b with an empty build folder, gave `SIGNOFF PASS
 ashtabula: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-record` in both modes with the record step (record in
+record` in both modes, and every own check passed (record in
 `runs/run28_clean_build_signoff.rst`; sign-off record in
-`runs/signoff.csv`). Its own checks and `signoff run --release` had not
-ended when this was written, so it is not yet signed off by the
-requirements' whole measure, which asks for the own checks to pass too.
-Figures whose source names run 28 are that block's; the own checks'
-figures are still run 25's, on a block of the same flow inputs (record in
-`runs/run25_m7_supply_straps.rst`).
+`runs/signoff.csv`). `signoff run --release` on that block had not ended
+when this was written, so release 1.0 is still the last release. The
+figures below are run 28's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -45,13 +43,13 @@ figures are still run 25's, on a block of the same flow inputs (record in
 | Hold, func | no negative slack | +2.2 ps at FF (estimate), +9.0 ps at TT, +17.5 ps at SS | run 28, `signoff` slack |
 | Setup, shift | no negative slack | +4,469.2 ps at SS on register paths; +844.9 ps for the recovery of `lane1_rst_n` under its max delay | run 28, `signoff` slack |
 | Hold, shift | no negative slack | +2.2 ps at FF (estimate), +9.0 ps at TT, +17.5 ps at SS | run 28, `signoff` slack |
-| Core clock insertion | 335-365 ps mean at SS | 348.0 ps | run 25, clock report on sign-off's extraction |
-| Core clock window | 80 ps | 77.0 ps at SS, 66.2 ps at FF | run 25, clock report |
-| Port registers | within 30 ps of the mean | core 22.7 ps, lanes 3.9 to 15.1 ps at SS | run 25, clock report |
-| Lane clock insertion | 335-365 ps mean at SS | 343.2, 342.0, 347.0, 347.2 ps (lanes 0 to 3) | run 25, clock report |
-| Clock slew | 80 ps (SDC); 60 ps at TT (`signoff`) | 76.4 ps at SS, 67.2 ps at FF (own check); 37.1 ps at TT (`signoff` clocks) | own check run 25; `signoff` clocks run 28 |
+| Core clock insertion | 335-365 ps mean at SS | 348.0 ps | run 28, clock report on sign-off's extraction |
+| Core clock window | 80 ps | 77.0 ps at SS, 66.2 ps at FF | run 28, clock report |
+| Port registers | within 30 ps of the mean | core 22.7 ps, lanes 3.9 to 15.1 ps at SS | run 28, clock report |
+| Lane clock insertion | 335-365 ps mean at SS | 343.2, 342.0, 347.0, 347.2 ps (lanes 0 to 3) | run 28, clock report |
+| Clock slew | 80 ps (SDC); 60 ps at TT (`signoff`) | 76.4 ps at SS, 67.2 ps at FF (own check); 37.1 ps at TT (`signoff` clocks) | run 28, own clock slew and `signoff` clocks |
 | Data slew | 0.32 ns at SS | worst 0.2374 ns, no pin over | run 28, `signoff` electrical |
-| Gray-bus bounds | 600 ps, 250 ps skew | longest bit 256.1 ps, largest skew 116.2 ps | run 25, Gray-bus table |
+| Gray-bus bounds | 600 ps, 250 ps skew | longest bit 256.1 ps, largest skew 116.2 ps | run 28, Gray-bus table |
 | Static IR drop | 2% per rail, 50 um bump feed points | VDD 1.46% (10.2 mV, estimate), VSS 1.79% (12.5 mV, estimate) | run 28, `signoff` ir |
 | Power | | 68.8 mW on the workload (estimate) | run 28, `signoff` power |
 | Routing, DRC, LVS | clean | pass (ASAP7 has no antenna rules) | run 28, `signoff` routing, drc, lvs |
@@ -59,22 +57,22 @@ figures are still run 25's, on a block of the same flow inputs (record in
 | RTL against the final netlist | match | pass | run 28, `signoff` rtl |
 | Gate-level simulation | bench passes | 24 of 24 | run 28, `signoff` gatesim |
 | Crossings | every crossing has a scheme and its structure | pass | run 28, `signoff` crossings |
-| Scan chains | 8, within 10% | 8 chains of 2,244 to 2,248 flops; shift simulation passes on the routed netlist | run 25, scan shift |
+| Scan chains | 8, within 10% | 8 chains of 2,244 to 2,248 flops; shift simulation passes on the routed netlist | run 28, scan shift |
 | Coverage | 90% of lines and branches | 100% of lines and branches | run 28, `signoff` coverage |
 | Mutants | 85% of all, 70% of control | 93.3% of all (28 of 30), 90% of control (18 of 20) | run 28, `signoff` mutants |
 | Project faults | each caught by the check it names | 7 of 7 | run 28, `signoff` faults |
-| Long window (review finding R9) | a window over 65,536 samples, each report field against the model | pass | run 25, `make long-window` |
-| Restarts | equal frame-pulse latency, lane latency at most 70.53 ns | 77 core cycles at every restart, lane latency at most 51.011 ns, on RTL and the final netlist | run 25, restart table |
-| Four-state reset | no control output unknown after reset | pass | run 25, `make four-state` |
-| Spare cells | 48 clusters, fixed before the tree (design review, F1) | pass (d10a6ba's check) | run 25, `make spares` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | not ended in run 25 | run 25 |
+| Long window (review finding R9) | a window over 65,536 samples, each report field against the model | pass | run 28, `make long-window` |
+| Restarts | equal frame-pulse latency, lane latency at most 70.53 ns | 77 core cycles at every restart, lane latency at most 51.011 ns, on RTL and the final netlist | run 28, restart table |
+| Four-state reset | no control output unknown after reset | pass | run 28, `make four-state` |
+| Spare cells | 48 clusters, fixed before the tree (design review, F1) | pass | run 28, `make spares` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | pass | run 28, `make handoff` |
 | Die area | at most 48,170 um2 (locked goal) | 48,169 um2 (432.989 x 111.247 um) | `flow/config.mk`; run 28, `signoff` goals |
 | Cells | about 50,000 | 91,259 synthesized by the command's count (106,612 placed with the spares, tree, repair and taps) | run 28, `signoff` size; open against the requirement |
-| Hold buffers | | 7,077, none after detailed routing | run 25, `make hold-buffers` |
+| Hold buffers | | 7,077, none after detailed routing | run 28, `make hold-buffers` |
 | NUM_COLUMNS | 6 to 10, nearest 50,000 cells | 6 (18 bins) | run 1 |
-| Starting utilization | 54% | 54.6% | run 25, utilization |
-| Final utilization | | 62.3% routed | run 25, utilization |
-| SLVT share | at most 32% of cells | 22.5% (23,943 of 106,612 cells) | run 25, utilization |
+| Starting utilization | 54% | 54.6% | run 28, utilization |
+| Final utilization | | 62.3% routed | run 28, utilization |
+| SLVT share | at most 32% of cells | 22.5% (23,943 of 106,612 cells) | run 28, utilization |
 | Delay hypothesis rate | one every 9 core cycles | 9 | run 28, bench |
 | Lane latency | at most 70.53 ns | 51.0 ns | run 28, bench |
 | Frame-to-sample spread | 0 cycles | 0 | run 28, bench |
@@ -126,9 +124,10 @@ GDS with the team's floorplan, power grid, scan, clock tree, repair hooks
 and final-stage steps, `make signoff` with the project's own checks, the
 sign-off record in `runs/signoff.csv`, CI, release 1.0 (signed off, with
 the two faults above), the mend of both faults with their bench runs and
-project faults (c6c0f51, 0b6433d), and a static drop under 2% on both
-rails of the mended RTL's block (run 25, with the M7 straps of c8d0669),
-and case table (8cb739d), which shows any entry of the NCO's quarter-wave
+project faults (c6c0f51, 0b6433d), the mended RTL's block signed off
+from a clean checkout with every own check and a static drop under 2% on
+both rails (run 28 at 836d72b, with the M7 straps of c8d0669), and case
+table (8cb739d), which shows any entry of the NCO's quarter-wave
 table one step up or down in a report: the bench run zero-table fails on
 the entry 152 fault of `rtl/doppler_precomp.sv` line 365 (26320 for
 26319), the project fault quarter_sine_entry_152_up plants it, and every
@@ -136,15 +135,13 @@ bench run passes on the RTL in the CI-style run of 8cb739d.
 
 ## Open
 
-- The mended RTL's block (run 28, 836d72b): `signoff run` gave SIGNOFF
-  PASS; its own checks and `signoff run --release` had not ended when
-  this was written, and release 1.0 remains the last release (Status,
-  above).
-- Flow time: synthesis to the end of detailed routing took 4 h 19 min on
-  8 threads in run 24, with detailed routing at a peak of 41.7 GB; the
-  final stage 52 min in run 25; sign-off with the own checks about 45 min
-  on 14 threads. Stages have taken up to 2.3 times as long on other
-  machines of the same kind (run 27's record).
+- `signoff run --release` on run 28's block had not ended when this was
+  written; release 1.0 remains the last release (Status, above).
+- Flow time: `make final` took 5 h 10 min on 8 threads in run 28 from an
+  empty build folder, with detailed routing 2 h 21 min at a peak of
+  42.6 GB, and `make signoff` 56 min on 14 threads. Stages have taken up
+  to 2.3 times as long on other machines of the same kind (run 27's
+  record).
 - The cell count stays above the required 50,000, though the command's
   size check passes.
 - Mutants: the check passes with four survivors (the CI-style runs of

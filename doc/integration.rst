@@ -2,15 +2,17 @@
 Ashtabula integration notes
 =============================
 
-Release 1.0 of the block is commit 6279021. Run 13, the release run, built
-it from a clean checkout of that commit: the flow to the GDS with its ECO
-stage, which swapped 20 clock tree cells between threshold variants, added
-115 delay buffers (chains on 66 input ports and on 27 register inputs) with
-every wire routed again, and made three lane 2 buffer words one threshold
-step slower. ``signoff run`` gave SIGNOFF PASS in both modes, and so did
-``signoff run --release``, with the locked limits and the record compared. The databases of run 13 equal those of run 12 byte
-for byte. The figures in these notes are from run 13 unless a table says
-otherwise.
+Release 1.1 of the block is the layout of run 28. Run 28 built it from an
+empty build folder in a clean checkout of commit 836d72b, the flow to the GDS
+with its final stage, and ``make signoff`` gave SIGNOFF PASS in both modes
+with every one of the project's own checks passing. ``signoff run
+--release`` then passed in a run of its own, with the locked limits and the
+record compared. The commits after 836d72b that hold the release's records
+change no input of any stage. Release 1.1 mends two faults of release 1.0
+(commit 6279021), a full lane buffer that went unreported while aligned and
+an APB read raced by a core reset, as the Ashtabula specification, section
+Release, and the Ashtabula interface, section APB transfers, describe. The
+figures in these notes are from run 28 unless a table says otherwise.
 
 
 1. Block
@@ -26,9 +28,12 @@ outline is frozen at a die of 432.989 by 111.247 um (48,169 um2), a 4:1 strip
 that stands between the SerDes PCS to the north and the uplink baseband to the
 south. The core is 428.922 by 106.920 um, with its lower left corner at
 (2.052, 2.160) um. Signals route on M2 to M7, so M7 is the top signal layer.
-M8 and M9 carry only the supply mesh, and the supply pins are on M9. Run 13
-placed 102,769 cells, taps, repair and ECO buffers included, and routed
-7,203 um of signal wire on M7 and none on M8 or M9.
+M8 and M9 carry only the supply mesh, and the supply pins are on M9. Run 28
+placed 106,612 standard cells, tap cells not counted, and routed 5,755 um of
+signal wire on M7 and none on M8 or M9. Every buffer is placed before
+detailed routing. After it the final stage adds no buffer and changes no
+signal wire. It adds the M7 supply straps of section 9 and gives some cells
+another master of the same footprint (18 cells in run 28).
 
 
 2. Pin map
@@ -106,12 +111,12 @@ VSS  M9     69      2.000       y 2.151 to 109.089  x 3.552 to 425.152  6.200
 
 Both tables are the output of ``make pin-map``, which runs
 ``scripts/pin_map.tcl`` on the routed database and writes them to
-``build/notes/pin_map.rst``. Run 13's routed database gave these tables, the same as runs 11 and 12 (the ECO stage moves no pin). The script fails, and writes no table, when a
-signal port has no pin shape, when a shape does not lie inside the die on
-exactly one edge, when a signal pin is above M7, or when the supply pins are
-not VDD and VSS on M9. ``make pin-map-demo`` moves one pin 5 um off the south
-edge and strips another of its shape, in memory, and passes only if the
-script refuses both.
+``build/notes/pin_map.rst``. Run 28's routed database gave these tables.
+The script fails, and writes no table, when a signal port has no pin shape,
+when a shape does not lie inside the die on exactly one edge, when a signal
+pin is above M7, or when the supply pins are not VDD and VSS on M9.
+``make pin-map-demo`` moves one pin 5 um off the south edge and strips
+another of its shape, in memory, and passes only if the script refuses both.
 
 
 3. Clocks
@@ -134,7 +139,7 @@ F0 + 69.3 ns), with edge 0, t_M and F0 as defined in the Ashtabula
 specification, section Frame-pulse window. A lane that falls further behind
 ends the alignment with buffer_error.
 
-The run 13 figures are given in the following table. They are from the
+The figures of run 28 are given in the following table. They are from the
 project's clock report (``make clock-report`` within ``make signoff``) on the
 extracted parasitics of the slow corner (SS) and the fast corner (FF). The
 insertion delay is the mean arrival at the register and SRAM clock pins,
@@ -146,30 +151,38 @@ largest distance of a register on a port path from the mean.
 Clock      Frequency    Sinks   Mean SS  Window SS  Offset SS  Mean FF  Window FF  Offset FF
                                 (ps)     (ps)       (ps)       (ps)     (ps)       (ps)
 =========  ===========  ======  =======  =========  =========  =======  =========  =========
-core_clk   1105.92 MHz  15,500  349.0    72.3       27.7       215.5    59.3       19.3
-lane0_clk  30.72 MHz    560     347.6    7.2        4.8        203.7    5.1        3.1
-lane1_clk  30.72 MHz    561     347.5    24.3       16.7       204.1    13.0       8.4
-lane2_clk  30.72 MHz    562     342.3    36.8       11.4       203.3    21.2       2.3
-lane3_clk  30.72 MHz    560     349.0    24.6       10.8       206.1    14.3       6.4
-apb_clk    100 MHz      90      349.7    2.5        1.5        204.1    2.9        1.7
+core_clk   1105.92 MHz  15,695  348.0    77.0       22.7       215.3    66.2       19.2
+lane0_clk  30.72 MHz    561     343.2    23.6       13.6       201.5    13.6       8.3
+lane1_clk  30.72 MHz    561     342.0    8.8        4.3        199.7    5.7        3.0
+lane2_clk  30.72 MHz    560     347.0    34.7       15.1       207.2    23.0       3.8
+lane3_clk  30.72 MHz    560     347.2    6.8        3.9        204.4    5.5        3.4
+apb_clk    100 MHz      90      353.7    2.1        1.0        207.5    2.2        1.2
 =========  ===========  ======  =======  =========  =========  =======  =========  =========
 
-Every figure meets its target. The core clock's window was 98.5 ps at the
-slow corner in run 11, and the ECO stage's threshold swaps of 20 tree cells
-brought it to 72.3 ps. The apb_clk tree has no insertion target. No register
-clock pin is over sign-off's 60 ps slew limit at the typical corner (worst
-29.3 ps).
+Every figure meets its target. The windows are set before detailed routing
+by threshold swaps of tree cells in the tree and route stages (12 and 205
+swaps in run 28). In run 28 the final stage's clock window step
+(``flow/eco/eco_clock.tcl``) found the core window at 77.0 ps and swapped
+none there, and made one root cell of the lane1_clk tree one threshold step
+slower, which moved that tree's mean from 334.7 to 342.0 ps. The apb_clk tree
+has no insertion target.
+
+In run 28 no register clock pin was over sign-off's 60 ps slew limit at the
+typical corner (worst 37.1 ps). The project's own slew check read every pin
+of the clock trees in both modes at SS and FF, and every pin was within the
+constraints' 80 ps limit on clock paths. The worst was 76.4 ps at SS and
+67.2 ps at FF, at the input of the core tree's root buffer.
 
 Sign-off's clock_skew figure
 ----------------------------
 
 Sign-off reports a figure ``clock_skew_ns`` that is larger than the window
-above (94.1 ps on release 1.0, against its 72.3 ps core window at SS). It is
+above (96.2 ps on run 28's block, against its 77.0 ps core window at SS). It is
 a figure of the command and is not held to a limit. It was taken apart on
 run 19's routed block (a release 1.1 development block, commit 165462a),
 from the sink latencies that the command's clocks check writes for each
 mode and corner (``timing/MODE/CORNER/sta.tsv`` in its output folder, run
-``signoff run --only clocks``); the release 1.0 figure itself was not taken
+``signoff run --only clocks``); run 28's figure itself was not taken
 apart. There the figure read 115.2 ps, and it is made up as follows:
 
 - Each sink's latency is the midpoint of its early and late clock arrival,
@@ -211,8 +224,8 @@ Every input is driven by a BUFx4_ASAP7_75t_R (pin Y) and every output drives
 port, because the PCS launches data and clock together, so the lane tree's
 insertion lies inside the block's share. Every other budget counts from the
 mean clock arrival at the block's registers at each corner. Sign-off computes
-that mean itself, and in run 13 it read 349.0 ps for core_clk, 351.5 ps for
-apb_clk and 348.8 ps for scan_clk at SS, and 215.5, 204.3 and 214.0 ps at FF.
+that mean itself, and in run 28 it read 348.1 ps for core_clk, 355.6 ps for
+apb_clk and 347.7 ps for scan_clk at SS, and 215.3, 207.7 and 213.8 ps at FF.
 
 The budgets of the functional mode (``func``) are given in the following
 table, from the constraints of that mode and the sign-off configuration.
@@ -356,96 +369,98 @@ synchronizer flop's D pin, and the bits of one bus at 250 ps of skew. The skew
 of a bus is the latest late arrival minus the earliest early arrival at its D
 pins after one launching edge.
 
-The delays of run 13 are given below, as ``make gray-table`` wrote them on
-the extracted parasitics of sign-off's run on run 13's final block (commit
-6279021). The longest bit delay is 326.5 ps and the largest bus skew
-212.9 ps, both within their bounds at both corners. The following table gives, at each corner, the delay of every Gray pointer
+The delays of run 28 are given below, as ``make gray-table`` wrote them on
+the extracted parasitics of sign-off's run on run 28's final block (commit
+836d72b). The longest bit delay is 256.1 ps and the largest bus skew
+116.2 ps, both within their bounds at both corners.
+
+The following table gives, at each corner, the delay of every Gray pointer
 bit from the clock pin of its launching register to the D pin of its first
 synchronizer flop (late arrivals), against 600 ps.
 
 ============  ===  ======  =================================================  ================================================================  ==========  ======
 Bus           Bit  Corner  Launching register                                 First synchronizer flop                                           Delay (ps)  Result
 ============  ===  ======  =================================================  ================================================================  ==========  ======
-lane 0 write  0    slow    ``g_lane[0].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  208.2       pass
-lane 0 write  0    fast    ``g_lane[0].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  99.6        pass
-lane 0 write  1    slow    ``g_lane[0].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  208.1       pass
-lane 0 write  1    fast    ``g_lane[0].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  99.4        pass
-lane 0 write  2    slow    ``g_lane[0].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  212.1       pass
-lane 0 write  2    fast    ``g_lane[0].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  101.0       pass
-lane 0 write  3    slow    ``g_lane[0].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  214.0       pass
-lane 0 write  3    fast    ``g_lane[0].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  102.2       pass
-lane 0 write  4    slow    ``g_lane[0].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  214.8       pass
-lane 0 write  4    fast    ``g_lane[0].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  102.7       pass
-lane 1 write  0    slow    ``g_lane[1].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  216.3       pass
-lane 1 write  0    fast    ``g_lane[1].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  103.3       pass
-lane 1 write  1    slow    ``g_lane[1].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  209.8       pass
-lane 1 write  1    fast    ``g_lane[1].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  100.3       pass
-lane 1 write  2    slow    ``g_lane[1].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  222.1       pass
-lane 1 write  2    fast    ``g_lane[1].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  105.7       pass
-lane 1 write  3    slow    ``g_lane[1].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  214.0       pass
-lane 1 write  3    fast    ``g_lane[1].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  102.4       pass
-lane 1 write  4    slow    ``g_lane[1].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  216.1       pass
-lane 1 write  4    fast    ``g_lane[1].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  103.8       pass
-lane 2 write  0    slow    ``g_lane[2].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  322.2       pass
-lane 2 write  0    fast    ``g_lane[2].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  150.5       pass
-lane 2 write  1    slow    ``g_lane[2].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  322.2       pass
-lane 2 write  1    fast    ``g_lane[2].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  150.4       pass
-lane 2 write  2    slow    ``g_lane[2].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  326.5       pass
-lane 2 write  2    fast    ``g_lane[2].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  152.1       pass
-lane 2 write  3    slow    ``g_lane[2].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  219.2       pass
-lane 2 write  3    fast    ``g_lane[2].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  104.5       pass
-lane 2 write  4    slow    ``g_lane[2].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  212.4       pass
-lane 2 write  4    fast    ``g_lane[2].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  101.4       pass
-lane 3 write  0    slow    ``g_lane[3].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  213.4       pass
-lane 3 write  0    fast    ``g_lane[3].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  101.9       pass
-lane 3 write  1    slow    ``g_lane[3].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  230.2       pass
-lane 3 write  1    fast    ``g_lane[3].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  109.8       pass
-lane 3 write  2    slow    ``g_lane[3].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  218.4       pass
-lane 3 write  2    fast    ``g_lane[3].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  103.8       pass
-lane 3 write  3    slow    ``g_lane[3].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  231.6       pass
-lane 3 write  3    fast    ``g_lane[3].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  110.5       pass
-lane 3 write  4    slow    ``g_lane[3].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  226.7       pass
-lane 3 write  4    fast    ``g_lane[3].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  108.1       pass
-lane 0 read   0    slow    ``g_lane[0].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   134.7       pass
-lane 0 read   0    fast    ``g_lane[0].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   67.8        pass
-lane 0 read   1    slow    ``g_lane[0].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   132.4       pass
-lane 0 read   1    fast    ``g_lane[0].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   66.2        pass
-lane 0 read   2    slow    ``g_lane[0].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   107.8       pass
-lane 0 read   2    fast    ``g_lane[0].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   54.9        pass
-lane 0 read   3    slow    ``g_lane[0].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   105.5       pass
-lane 0 read   3    fast    ``g_lane[0].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   53.9        pass
-lane 0 read   4    slow    ``g_lane[0].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   134.0       pass
-lane 0 read   4    fast    ``g_lane[0].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   67.0        pass
-lane 1 read   0    slow    ``g_lane[1].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   97.9        pass
-lane 1 read   0    fast    ``g_lane[1].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   50.0        pass
-lane 1 read   1    slow    ``g_lane[1].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   104.6       pass
-lane 1 read   1    fast    ``g_lane[1].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   53.6        pass
-lane 1 read   2    slow    ``g_lane[1].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   105.9       pass
-lane 1 read   2    fast    ``g_lane[1].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   53.9        pass
-lane 1 read   3    slow    ``g_lane[1].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   111.5       pass
-lane 1 read   3    fast    ``g_lane[1].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   57.0        pass
-lane 1 read   4    slow    ``g_lane[1].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   109.6       pass
-lane 1 read   4    fast    ``g_lane[1].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   56.1        pass
-lane 2 read   0    slow    ``g_lane[2].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   97.0        pass
-lane 2 read   0    fast    ``g_lane[2].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   51.6        pass
-lane 2 read   1    slow    ``g_lane[2].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   87.7        pass
-lane 2 read   1    fast    ``g_lane[2].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   47.0        pass
-lane 2 read   2    slow    ``g_lane[2].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   89.8        pass
-lane 2 read   2    fast    ``g_lane[2].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   48.4        pass
-lane 2 read   3    slow    ``g_lane[2].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   105.5       pass
-lane 2 read   3    fast    ``g_lane[2].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   53.8        pass
-lane 2 read   4    slow    ``g_lane[2].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   110.7       pass
-lane 2 read   4    fast    ``g_lane[2].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   56.0        pass
-lane 3 read   0    slow    ``g_lane[3].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   97.7        pass
-lane 3 read   0    fast    ``g_lane[3].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   50.0        pass
-lane 3 read   1    slow    ``g_lane[3].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   103.9       pass
-lane 3 read   1    fast    ``g_lane[3].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   53.0        pass
-lane 3 read   2    slow    ``g_lane[3].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   103.4       pass
-lane 3 read   2    fast    ``g_lane[3].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   53.1        pass
-lane 3 read   3    slow    ``g_lane[3].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   105.6       pass
-lane 3 read   3    fast    ``g_lane[3].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   53.9        pass
-lane 3 read   4    slow    ``g_lane[3].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   107.3       pass
-lane 3 read   4    fast    ``g_lane[3].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   54.9        pass
+lane 0 write  0    slow    ``g_lane[0].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  218.2       pass
+lane 0 write  0    fast    ``g_lane[0].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  105.4       pass
+lane 0 write  1    slow    ``g_lane[0].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  212.5       pass
+lane 0 write  1    fast    ``g_lane[0].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  103.1       pass
+lane 0 write  2    slow    ``g_lane[0].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  239.8       pass
+lane 0 write  2    fast    ``g_lane[0].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  114.5       pass
+lane 0 write  3    slow    ``g_lane[0].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  209.5       pass
+lane 0 write  3    fast    ``g_lane[0].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  101.9       pass
+lane 0 write  4    slow    ``g_lane[0].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  195.2       pass
+lane 0 write  4    fast    ``g_lane[0].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[0].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  94.9        pass
+lane 1 write  0    slow    ``g_lane[1].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  217.8       pass
+lane 1 write  0    fast    ``g_lane[1].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  105.2       pass
+lane 1 write  1    slow    ``g_lane[1].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  214.2       pass
+lane 1 write  1    fast    ``g_lane[1].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  103.8       pass
+lane 1 write  2    slow    ``g_lane[1].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  216.5       pass
+lane 1 write  2    fast    ``g_lane[1].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  104.6       pass
+lane 1 write  3    slow    ``g_lane[1].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  214.1       pass
+lane 1 write  3    fast    ``g_lane[1].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  103.6       pass
+lane 1 write  4    slow    ``g_lane[1].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  218.9       pass
+lane 1 write  4    fast    ``g_lane[1].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[1].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  105.4       pass
+lane 2 write  0    slow    ``g_lane[2].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  253.3       pass
+lane 2 write  0    fast    ``g_lane[2].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  122.2       pass
+lane 2 write  1    slow    ``g_lane[2].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  247.8       pass
+lane 2 write  1    fast    ``g_lane[2].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  119.6       pass
+lane 2 write  2    slow    ``g_lane[2].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  252.0       pass
+lane 2 write  2    fast    ``g_lane[2].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  121.2       pass
+lane 2 write  3    slow    ``g_lane[2].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  252.5       pass
+lane 2 write  3    fast    ``g_lane[2].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  122.0       pass
+lane 2 write  4    slow    ``g_lane[2].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  256.1       pass
+lane 2 write  4    fast    ``g_lane[2].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[2].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  123.3       pass
+lane 3 write  0    slow    ``g_lane[3].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  244.5       pass
+lane 3 write  0    fast    ``g_lane[3].receiver/write_gray[0]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[0]$_DFF_P_``  117.4       pass
+lane 3 write  1    slow    ``g_lane[3].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  213.3       pass
+lane 3 write  1    fast    ``g_lane[3].receiver/write_gray[1]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[1]$_DFF_P_``  103.1       pass
+lane 3 write  2    slow    ``g_lane[3].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  218.0       pass
+lane 3 write  2    fast    ``g_lane[3].receiver/write_gray[2]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[2]$_DFF_P_``  105.1       pass
+lane 3 write  3    slow    ``g_lane[3].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  240.1       pass
+lane 3 write  3    fast    ``g_lane[3].receiver/write_gray[3]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[3]$_DFF_P_``  115.3       pass
+lane 3 write  4    slow    ``g_lane[3].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  242.3       pass
+lane 3 write  4    fast    ``g_lane[3].receiver/write_gray[4]$_SDFFE_PP0P_``  ``g_lane[3].receiver/write_pointer_sync/first_stage[4]$_DFF_P_``  116.3       pass
+lane 0 read   0    slow    ``g_lane[0].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   103.6       pass
+lane 0 read   0    fast    ``g_lane[0].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   52.5        pass
+lane 0 read   1    slow    ``g_lane[0].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   103.3       pass
+lane 0 read   1    fast    ``g_lane[0].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   52.9        pass
+lane 0 read   2    slow    ``g_lane[0].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   109.6       pass
+lane 0 read   2    fast    ``g_lane[0].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   55.6        pass
+lane 0 read   3    slow    ``g_lane[0].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   109.6       pass
+lane 0 read   3    fast    ``g_lane[0].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   56.0        pass
+lane 0 read   4    slow    ``g_lane[0].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   107.2       pass
+lane 0 read   4    fast    ``g_lane[0].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[0].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   54.9        pass
+lane 1 read   0    slow    ``g_lane[1].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   100.0       pass
+lane 1 read   0    fast    ``g_lane[1].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   51.1        pass
+lane 1 read   1    slow    ``g_lane[1].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   103.1       pass
+lane 1 read   1    fast    ``g_lane[1].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   52.8        pass
+lane 1 read   2    slow    ``g_lane[1].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   107.2       pass
+lane 1 read   2    fast    ``g_lane[1].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   54.6        pass
+lane 1 read   3    slow    ``g_lane[1].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   100.9       pass
+lane 1 read   3    fast    ``g_lane[1].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   51.7        pass
+lane 1 read   4    slow    ``g_lane[1].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   103.8       pass
+lane 1 read   4    fast    ``g_lane[1].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[1].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   53.1        pass
+lane 2 read   0    slow    ``g_lane[2].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   114.1       pass
+lane 2 read   0    fast    ``g_lane[2].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   57.3        pass
+lane 2 read   1    slow    ``g_lane[2].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   107.9       pass
+lane 2 read   1    fast    ``g_lane[2].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   55.3        pass
+lane 2 read   2    slow    ``g_lane[2].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   113.0       pass
+lane 2 read   2    fast    ``g_lane[2].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   57.4        pass
+lane 2 read   3    slow    ``g_lane[2].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   103.1       pass
+lane 2 read   3    fast    ``g_lane[2].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   53.0        pass
+lane 2 read   4    slow    ``g_lane[2].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   98.9        pass
+lane 2 read   4    fast    ``g_lane[2].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[2].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   50.9        pass
+lane 3 read   0    slow    ``g_lane[3].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   101.3       pass
+lane 3 read   0    fast    ``g_lane[3].receiver/read_gray[0]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[0]$_DFF_P_``   51.2        pass
+lane 3 read   1    slow    ``g_lane[3].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   104.6       pass
+lane 3 read   1    fast    ``g_lane[3].receiver/read_gray[1]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[1]$_DFF_P_``   53.6        pass
+lane 3 read   2    slow    ``g_lane[3].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   102.9       pass
+lane 3 read   2    fast    ``g_lane[3].receiver/read_gray[2]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[2]$_DFF_P_``   52.8        pass
+lane 3 read   3    slow    ``g_lane[3].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   104.8       pass
+lane 3 read   3    fast    ``g_lane[3].receiver/read_gray[3]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[3]$_DFF_P_``   53.8        pass
+lane 3 read   4    slow    ``g_lane[3].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   102.5       pass
+lane 3 read   4    fast    ``g_lane[3].receiver/read_gray[4]$_SDFFE_PP0P_``   ``g_lane[3].receiver/read_pointer_sync/first_stage[4]$_DFF_P_``   52.8        pass
 ============  ===  ======  =================================================  ================================================================  ==========  ======
 
 The following table gives the skew of each bus, the latest late minus the
@@ -455,19 +470,19 @@ edge, against 250 ps.
 ============  =========  =========  ======
 Bus           Slow (ps)  Fast (ps)  Result
 ============  =========  =========  ======
-lane 0 write  108.1      50.8       pass
-lane 1 write  112.0      51.9       pass
-lane 2 write  212.9      96.4       pass
-lane 3 write  117.3      55.2       pass
-lane 0 read   97.6       54.0       pass
-lane 1 read   86.2       51.5       pass
-lane 2 read   93.9       51.4       pass
-lane 3 read   77.8       44.5       pass
+lane 0 write  113.5      51.7       pass
+lane 1 write  88.4       42.1       pass
+lane 2 write  98.7       47.6       pass
+lane 3 write  116.2      54.9       pass
+lane 0 read   73.8       42.6       pass
+lane 1 read   98.2       58.0       pass
+lane 2 read   86.7       49.0       pass
+lane 3 read   75.2       44.3       pass
 ============  =========  =========  ======
 
 pass  all 8 Gray buses found, 5 bits each, every bit with one launching register
-pass  longest bit delay 326.5 ps over 40 bits at 2 corners, at most 600
-pass  largest bus skew 212.9 ps over 8 buses at 2 corners, at most 250
+pass  longest bit delay 256.1 ps over 40 bits at 2 corners, at most 600
+pass  largest bus skew 116.2 ps over 8 buses at 2 corners, at most 250
 pass  figures from extracted parasitics
 
 
@@ -484,9 +499,9 @@ the core edge that loads the aligned sample registers, and it must be at most
 same, in core cycles, at every restart, and the bench measures it as the
 latency from the frame pulse to the first report.
 
-Run 13's restarts, the same as those of runs 11 and 12, are given in the following tables, as ``make restart-table``
-wrote them from the sign-off bench log of the RTL and
-from the gate-level log of the final netlist. The largest lane latency is
+Run 28's restarts are given in the following tables, as ``make
+restart-table`` wrote them from sign-off's bench log of the RTL and from its
+gate-level logs of the final netlist. The largest lane latency is
 51.011 ns against 70.53 ns, and every restart takes 77 core cycles from the
 frame pulse to the sample.
 
@@ -593,8 +608,8 @@ pass  frame-pulse-to-sample latency 77 to 77 core cycles over all 5 runs, spread
 9. Supply
 =========
 
-The power grid of runs 11 and 12 is given in the following table, as
-``flow/pdn.tcl`` built it from the inputs of commit 2cbeb50. Each strap layer
+The power grid of run 28 is given in the following table. ``flow/pdn.tcl``
+builds it in the floorplan, except the second M7 row. Each strap layer
 carries pairs of one VDD and one VSS strap.
 
 ======  ==================  ==========  ================  ======================
@@ -610,14 +625,12 @@ M9      mesh, supply pins   2.000       1.000             6.2
 ======  ==================  ==========  ================  ======================
 
 The second M7 row is added by the final stage (``flow/eco/eco_supply_m7.py``)
-after detailed routing, from commit c8d0669 on, and is not in release 1.0's
-block: straps 3.6 and 7.2 um beside each M7 strap of the
-first row, cut short where a signal wire uses the column, each piece joined
-to the M6 and M8 straps of its net. On the routed block of run 24 it added
-197 pieces, 15.8 mm of strap and 5,603 via arrays, beside 2,864 signal
-shapes on M7. The SRAM macros join the grid through M5 straps at a pitch of
-2.7 um over their M4 supply pins. The supply pins of the block are the M9 straps of
-section 2.
+after detailed routing. It places straps 3.6 and 7.2 um beside each M7 strap
+of the first row, cut short where a signal wire uses the column, and joins
+each piece to the M6 and M8 straps of its net. In run 28 it added 197 pieces
+(98 on VDD and 99 on VSS), 15.8 mm of strap and 5,603 via arrays. The SRAM
+macros join the grid through M5 straps at a pitch of 2.7 um over their M4
+supply pins. The supply pins of the block are the M9 straps of section 2.
 
 The chip's bumps stand 50 um apart with VDD and VSS alternating, in an array of
 8 columns by 2 rows centred on the core with no bump on its centre lines. Each
@@ -634,30 +647,33 @@ y (um)     VDD points, x (um)               VSS points, x (um)
            390.952                          338.352
 =========  ===============================  ===============================
 
-Run 13's power and static drop are given in the following table. Sign-off
+Run 28's power and static drop are given in the following table. Sign-off
 computed them at the typical corner (0.7 V) with the activity of the
 testbench's workload run at the 0.9042 ns core period, and with ideal supplies
 at the 16 feed points. Each 256x128 macro is counted at 2.0 mW and the 128x64
 macro at 0.6 mW on top of its Liberty power.
 
 ==========================  ====================  ===========================================
-Figure                      Run 13                Target
+Figure                      Run 28                Target
 ==========================  ====================  ===========================================
-Power on the workload       67.1 mW
-Clock network               11.5 mW
-Registers and latches       15.5 mW
-Logic                       22.2 mW
+Power on the workload       68.8 mW
+Clock network               12.2 mW
+Registers and latches       15.9 mW
+Logic                       22.8 mW
 SRAM macros                 18.0 mW (estimate)
-Static drop, VDD            1.56% (10.9 mV)       2% per rail
-Static drop, VSS            1.94% (13.6 mV)       2% per rail
+Static drop, VDD            1.46% (10.2 mV)       2% per rail
+Static drop, VSS            1.79% (12.5 mV)       2% per rail
 ==========================  ====================  ===========================================
 
-The worst VDD point is at (231.8, 82.3) um and the worst VSS point at
-(194.9, 101.0) um. In run 10 the first row above each macro bank had supply
-stacks only at the channels, up to 41 um apart, and VDD dropped 2.35% there.
-The core straps now keep no halo above the macros. The block's drop is
-counted from the feed points, so the drop of the chip's own grid and bumps
-adds to it, and the chip's budget must share the limit between the levels.
+The worst VDD point is at (232.1, 99.6) um, at the clock tree's dummy load
+clkload14, and the worst VSS point at (193.8, 91.3) um, at the core clock
+buffer clkbuf_5_9__f_core_clk_regs. Run 24's block, which had no second M7
+row, dropped 2.016% on VSS at that buffer. In run 10 the first row above each
+macro bank had supply stacks only at the channels, up to 41 um apart, and VDD
+dropped 2.35% there. The core straps now keep no halo above the macros. The
+block's drop is counted from the feed points, so the drop of the chip's own
+grid and bumps adds to it, and the chip's budget must share the limit between
+the levels.
 
 
 10. SRAM models
@@ -678,9 +694,9 @@ in DRC and LVS. The chip's own DRC and LVS see the same empty cells.
 
 The hand-off views are built by ``make handoff`` from the routed database and
 the committed constraints. They are listed in the following table with the use
-that the chip team makes of each. In run 13 every view was read back without
-a warning, and every loaded net of the netlist was annotated from the SPEF of
-each corner.
+that the chip team makes of each. In run 28 every view was written and read
+back by ``make handoff`` without a warning, and every loaded net of the
+netlist was annotated from the SPEF of each corner.
 
 =============================  ================================================================  ==========================================
 View                           How it is built                                                   Read by
@@ -707,7 +723,7 @@ clock-to-output delay, which would hide hold misses at the chip level. Flat
 timing from the netlist and the SPEF of each corner checks the paths across
 the boundary with the block's own clock tree.
 
-The port timing that the chip sees is read from the Liberty views of run 13,
+The port timing that the chip sees is read from the Liberty views of run 28,
 not from the database, by ``scripts/handoff/port_timing.tcl``. The func-mode
 figures are given in the following tables, in ps, at the slow and the fast
 corner. Setup and hold are the requirements at the input pin against the
@@ -721,18 +737,18 @@ Slow corner (SS):
 ======================  ============  ========  ========  ============  ==========  ==========
 Group                   Input clock   Setup     Hold      Output clock  C-to-Q max  C-to-Q min
 ======================  ============  ========  ========  ============  ==========  ==========
-lane0 data, ctrl        lane0_clk     47.2      271.7     -             -           -
-lane1 data, ctrl        lane1_clk     -51.1     263.2     -             -           -
-lane2 data, ctrl        lane2_clk     -28.3     251.4     -             -           -
-lane3 data, ctrl        lane3_clk     -4.9      270.9     -             -           -
-frame_pulse             core_clk      -108.2    163.0     -             -           -
-rpt_ready               core_clk      12.7      154.6     -             -           -
-rpt_data, rpt_valid     -             -         -         core_clk      592.9       466.2
-apb inputs              apb_clk       120.2     228.7     -             -           -
-apb outputs             -             -         -         apb_clk       613.7       456.2
-scan_en, scan_in        6 clock pins  531.0     -         -             -           -
-scan_out                -             -         -         3 clock pins  512.1       443.1
-resets                  6 clock pins  -306.5    -         -             -           -
+lane0 data, ctrl        lane0_clk     -35.3     216.9     -             -           -
+lane1 data, ctrl        lane1_clk     22.3      252.5     -             -           -
+lane2 data, ctrl        lane2_clk     37.6      237.7     -             -           -
+lane3 data, ctrl        lane3_clk     -31.4     216.2     -             -           -
+frame_pulse             core_clk      -117.6    164.6     -             -           -
+rpt_ready               core_clk      12.0      154.2     -             -           -
+rpt_data, rpt_valid     -             -         -         core_clk      559.1       447.3
+apb inputs              apb_clk       -25.5     227.0     -             -           -
+apb outputs             -             -         -         apb_clk       606.7       465.9
+scan_en, scan_in        6 clock pins  465.1     -         -             -           -
+scan_out                -             -         -         3 clock pins  519.4       452.8
+resets                  6 clock pins  -293.1    -         -             -           -
 ======================  ============  ========  ========  ============  ==========  ==========
 
 Fast corner (FF):
@@ -740,16 +756,16 @@ Fast corner (FF):
 ======================  ============  ========  ========  ============  ==========  ==========
 Group                   Input clock   Setup     Hold      Output clock  C-to-Q max  C-to-Q min
 ======================  ============  ========  ========  ============  ==========  ==========
-lane0 data, ctrl        lane0_clk     1.5       168.9     -             -           -
-lane1 data, ctrl        lane1_clk     -35.0     157.5     -             -           -
-lane2 data, ctrl        lane2_clk     -14.6     150.8     -             -           -
-lane3 data, ctrl        lane3_clk     -28.3     168.5     -             -           -
-frame_pulse             core_clk      -99.8     129.2     -             -           -
-rpt_ready               core_clk      -35.6     126.4     -             -           -
-rpt_data, rpt_valid     -             -         -         core_clk      353.1       282.7
-apb inputs              apb_clk       33.5      142.3     -             -           -
-apb outputs             -             -         -         apb_clk       333.6       259.0
-scan_en, scan_in        6 clock pins  338.1     -         -             -           -
-scan_out                -             -         -         3 clock pins  294.9       254.2
-resets                  6 clock pins  -179.7    -         -             -           -
+lane0 data, ctrl        lane0_clk     -41.0     143.4     -             -           -
+lane1 data, ctrl        lane1_clk     -8.1      151.8     -             -           -
+lane2 data, ctrl        lane2_clk     -6.6      148.3     -             -           -
+lane3 data, ctrl        lane3_clk     -38.9     139.7     -             -           -
+frame_pulse             core_clk      -95.4     125.7     -             -           -
+rpt_ready               core_clk      -32.6     122.3     -             -           -
+rpt_data, rpt_valid     -             -         -         core_clk      348.1       269.7
+apb inputs              apb_clk       -40.0     138.5     -             -           -
+apb outputs             -             -         -         apb_clk       331.4       265.0
+scan_en, scan_in        6 clock pins  360.2     -         -             -           -
+scan_out                -             -         -         3 clock pins  311.1       260.1
+resets                  6 clock pins  -172.5    -         -             -           -
 ======================  ============  ========  ========  ============  ==========  ==========

@@ -11,7 +11,7 @@ ran::
     make final THREADS=8
 
 from 06:35:36 at the flow's pinned thread count (``NUM_CORES = 8`` in
-``flow/config.mk``). The steps that follow, in the same clone::
+``flow/config.mk``). Then, in the same clone::
 
     make signoff SIGNOFF_AFTER= SIGNOFF_ARGS=--record THREADS=14
     signoff run signoff/ashtabula.toml --release -j 8 --out build/signoff/release
@@ -194,7 +194,18 @@ ashtabula_shift_FF.lib    e08521bc231a5c96
 port_timing.txt           20129db70bae3f82
 ========================  ================  ======================================
 
+5. Release
+==========
+
 ``signoff run signoff/ashtabula.toml --release -j 8 --out
-build/signoff/release`` was started at 12:20:21 in a run of its own, with
-the locked limits beside the clone, and was running when this part of the
-record was committed.
+build/signoff/release`` ran in a run of its own from 12:20:21, beside the
+own checks, on the same build, with the locked limits beside the clone
+(lock, 2 of 2 items) and the record that the record step had written
+(record, 18 of 18 items). It gave at 13:06:58::
+
+    SIGNOFF PASS ashtabula: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.1 is declared on this block. The commits after 836d72b that
+carry its records (this record, ``runs/signoff.csv``, the README and the
+integration notes) change no stage input, so a clean checkout of any of
+them builds the same block.

@@ -39,7 +39,7 @@ Run  Commit   Stage reached      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  
 25   c8d0669  sign-off           +8.5      0.0        +2.2       0         0    91,259   13,448
 26   d10a6ba  detailed routing   +0.2      0.0        +8.5       0         0    91,259   13,448
 27   da376a4  route gate         +0.2      0.0        +8.5       0         n/a  91,259   13,448
-28   836d72b  sign-off           +8.5      0.0        +2.2       0         0    91,259   13,448
+28   836d72b  release            +8.5      0.0        +2.2       0         0    91,259   13,448
 ===  =======  =================  ========  =========  =========  ========  ===  =======  ===============
 
 Cells and cell area are those of the synthesized netlist, before the scan
@@ -91,9 +91,10 @@ splits the route recipe into two targets, with the same commands and no
 changed stage input); its row is the route gate's, equal to run 26's;
 its detailed routing, too slow to end before its session stopped, was
 stopped by hand after two iterations. Run 28 builds the same flow
-inputs at 836d72b from an empty build folder inside ``make``, to the GDS
-and ``make signoff`` with its record step; its row is sign-off's slack
-and DRC (SIGNOFF PASS, run 25's figures). Overflow is the global router's, where it was run on the
+inputs at 836d72b from an empty build folder inside ``make``, to the GDS,
+``make signoff`` with its record step and ``signoff run --release``; its
+row is sign-off's slack and DRC (SIGNOFF PASS, run 25's figures), and its
+block is release 1.1. Overflow is the global router's, where it was run on the
 placed database; DRC is counted only after detailed routing.
 
 2. Records

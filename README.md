@@ -13,12 +13,21 @@ port. It is one flat block in ASAP7 at a 1105.92 MHz core clock.
 
 ## Status
 
-Release 1.0, commit 6279021, is the last signed-off layout:
-run 13 built it from a clean checkout inside `make signoff`, `signoff run`
-gave SIGNOFF PASS, and `signoff run --release` passed in a run of its own
-(record in `runs/run13_release.rst`). It carries two faults of its RTL,
-which main mends at c6c0f51 and which main's bench and the command's
-faults check catch:
+Release 1.1 is the layout of run 28, the mended RTL built from an empty
+build folder in a clean clone of commit 836d72b. `make final` and then
+`make signoff` with its record step gave `SIGNOFF PASS ashtabula: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, record` in both
+modes with every own check passing, and `signoff run --release` in a run
+of its own gave `SIGNOFF PASS ashtabula: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels` (record in `runs/run28_clean_build_signoff.rst`;
+sign-off record in `runs/signoff.csv`). The commits after 836d72b change
+no stage input. The hand-off views are built by `make handoff`, and run
+28's record lists them with their checksums. The figures below are run
+28's, at commit 836d72b.
+
+Release 1.0 (commit 6279021, run 13) carries two faults of its RTL, which
+release 1.1 mends (c6c0f51) and which main's bench and the command's faults
+check catch:
 
 - A lane whose buffer filled while aligned (a lane clock running fast) was
   never reported; the block now ends the alignment with buffer_error at a
@@ -26,16 +35,6 @@ faults check catch:
 - An APB read acknowledged just before a core reset completed with 0 and no
   PSLVERR; the held read data now has no reset (interface, section APB
   transfers).
-
-The mended RTL is signed off by the requirements' measure in run 28:
-`make final` and then `make signoff` with its record step, in a clean
-clone of commit 836d72b with an empty build folder, gave `SIGNOFF PASS
-ashtabula: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-record` in both modes, and every own check passed (record in
-`runs/run28_clean_build_signoff.rst`; sign-off record in
-`runs/signoff.csv`). `signoff run --release` on that block had not ended
-when this was written, so release 1.0 is still the last release. The
-figures below are run 28's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -124,10 +123,10 @@ GDS with the team's floorplan, power grid, scan, clock tree, repair hooks
 and final-stage steps, `make signoff` with the project's own checks, the
 sign-off record in `runs/signoff.csv`, CI, release 1.0 (signed off, with
 the two faults above), the mend of both faults with their bench runs and
-project faults (c6c0f51, 0b6433d), the mended RTL's block signed off
-from a clean checkout with every own check and a static drop under 2% on
-both rails (run 28 at 836d72b, with the M7 straps of c8d0669), and case
-table (8cb739d), which shows any entry of the NCO's quarter-wave
+project faults (c6c0f51, 0b6433d), release 1.1, the mended RTL's block
+signed off from a clean checkout with every own check, a static drop
+under 2% on both rails and its hand-off views (run 28 at 836d72b, with
+the M7 straps of c8d0669), and case table (8cb739d), which shows any entry of the NCO's quarter-wave
 table one step up or down in a report: the bench run zero-table fails on
 the entry 152 fault of `rtl/doppler_precomp.sv` line 365 (26320 for
 26319), the project fault quarter_sine_entry_152_up plants it, and every
@@ -135,8 +134,6 @@ bench run passes on the RTL in the CI-style run of 8cb739d.
 
 ## Open
 
-- `signoff run --release` on run 28's block had not ended when this was
-  written; release 1.0 remains the last release (Status, above).
 - Flow time: `make final` took 5 h 10 min on 8 threads in run 28 from an
   empty build folder, with detailed routing 2 h 21 min at a peak of
   42.6 GB, and `make signoff` 56 min on 14 threads. Stages have taken up

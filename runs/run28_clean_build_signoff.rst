@@ -136,6 +136,19 @@ size                            91,259 synthesized cells, 106,612 placed
 wire                            677,316 um, 1,119,386 vias
 ==============================  ==============================================
 
+The command's notes say what its checks left out, as in run 25. The drc
+deck ran on 106 of the die's 528 windows (its ``--seed`` draws others), and
+19 rules that stock blocks also break hold 197,058 markers that are not
+judged. ASAP7 has no LVS deck, so lvs traced metal and vias to the cells'
+pins and extracted no device. equiv and rtl compared only with scan_en at
+0, and rtl rests 19 of 55,070 compare points on 20,000 random cycles. One
+set of RC rules serves the slow and the fast corner. Every figure on a
+path to or from an SRAM macro, and the power and drop, are estimates on
+the macros' typical view. The mutants check kept its four survivors
+(register_file.sv line 217, repetition_buffer.sv line 68,
+doppler_precomp.sv line 486, lane_align.sv line 145), and the bench's
+runs took 53 s against the command's advice of 40 s.
+
 The record step rewrote ``runs/signoff.csv`` in the clone (16 figures),
 and that file is committed as the sign-off record. The static drop is
 under 2% on both rails, so the grid needed no mend.

@@ -141,9 +141,9 @@ bench run passes on the RTL in the CI-style run of 8cb739d.
   record).
 - The cell count stays above the required 50,000, though the command's
   size check passes.
-- Mutants: the check passes with four survivors (the CI-style runs of
-  2bb0232 and 8cb739d list them; they are release 1.0's four, the last at a line
-  moved by the mend). repetition_buffer.sv line 68 (period_index bit 12 stuck at 0)
+- Mutants: the check passes with four survivors (run 28's sign-off lists
+  them; they are release 1.0's four, the last at a line moved by the
+  mend). repetition_buffer.sv line 68 (period_index bit 12 stuck at 0)
   needs a window past sample index 4,096, which only the long-window run
   reaches, beyond the bench's time budget; the project fault
   period_index_bit_12_stuck shows the long-window run catching it. For
@@ -152,13 +152,11 @@ bench run passes on the RTL in the CI-style run of 8cb739d.
   register's enable) and lane_align.sv line 145 (the reset term of the
   buffer error event stuck at 1) no legal stimulus was found that reaches
   an output; the reasoning is in run 14's record, and it is not a proof.
-- The bench's runs took 127 s in all in the CI-style run of 8cb739d on
-  this machine, against the command's advice of 40 s (its bench check
-  passes with a note); a bench check of 0d6e8f8, before case table,
-  read 146 s at 12 jobs on the same machine, so the figure moves with the
-  load beside it more than with the case's 301 samples per beam. Run 15's
-  record has a profile of the runs as they were then
-  (about 72 s in all).
+- The bench's runs took 53 s in all in run 28's sign-off, against the
+  command's advice of 40 s (its bench check passes with a note). The
+  figure moves with the machine and the load beside it (127 s in the
+  CI-style run of 8cb739d on another machine); run 15's record has a
+  profile of the runs as they were then.
 - Four-state reset coverage by a project fault is only the APB ready
   output; the four-state simulation's own demonstration covers the report
   valid output.
